@@ -96,7 +96,10 @@ What a reset of one domain alone does:
   request, and a ring reset only lowers the request. The next handshake after
   the reset carries the default values into ``cclk``.
 
-No port accepts a transfer while the logic behind it is in reset: lane samples
+A reset ends at the third rising edge of its clock after its port rises, when
+the synchronized reset has released both synchronizer stages. A transfer in the
+cycle after that edge is accepted. No port accepts a transfer while the logic
+behind it is in reset: lane samples
 are dropped while the write side is held, ring bytes entering a node in reset
 are dropped, ``wt_*`` and ``cap_*`` are ignored by a receiver in reset.
 
@@ -434,20 +437,36 @@ The far-end transmitter sends the 20-symbol marker 3 0 3 0 1 2 2 1 3 3 0 0 2 1
 symbols 2560j to 2560j+19 of every lane, in the same transmit cycle on all
 lanes. Its period is 128 words.
 
+A window of 20 symbols matches the marker when at most two of its symbols
+differ from the marker's. The tolerance keeps lock and marker pops through
+the occasional decision error, and random data still matches at a rate of
+about one in 10^9 windows.
+
 Lock rule, per lane. The detector looks at each pair of successive words from
-``dec_data`` and tests the marker at all 20 symbol offsets. A lane locks when
-the marker is found at the same offset in two successive periods, 128 words
-apart. A locked lane unlocks after the marker is missing at its expected place
-three times in a row. A deskew load resets the lane's detector.
+``dec_data`` and tests the marker at all 20 symbol offsets. A marker found at
+offset o in words k-1 and k starts at symbol o of word k-1 and is credited to
+that word. An unlocked detector keeps one candidate, the word and offset of its
+latest detection. The lane locks when the candidate's offset is found again
+exactly 128 valid words after the candidate's word. A locked detector tests only
+the expected place, every 128 valid words, and ignores detections elsewhere. It
+unlocks after the marker is missing there three times in a row, and the search
+then starts again. A deskew load resets the lane's detector.
 
 Alignment sequence (``rxeq_align``):
 
 1. Wait until all four lanes have ``dec_ready`` and lock.
 2. Set each lane's ``dsk_shift`` so that its marker starts at symbol 0, with
    ``dsk_delay`` 0, and wait for the four lanes to lock again at offset 0.
-3. Count each lane's valid words from its own marker word. When the last lane
-   sees its marker, each lane's count is its lead in words. A lead above 32
-   fails the attempt, which is counted and restarted.
+3. Arm the measurement 64 valid words after lane 0's marker word. Each lane
+   counts its valid words from its own marker word (its phase). Once every
+   lane has seen its marker since the arming, each lane's phase is its lead
+   in words. Arming half a period after lane 0's marker keeps every lane
+   within 32 words of lane 0 on one marker, so a lead never wraps a period.
+   Because lanes deliver their words at different phases, a measured lead can
+   exceed the true lead by one word. A measured lead of 33 is loaded as 32,
+   and a lead above 33 fails the attempt, which is counted and restarted. The
+   merge FIFOs start on the marker words, so a deskew one word off only changes
+   their fill.
 4. Load each lane's lead as its ``dsk_delay`` and wait for all four to lock
    again.
 5. Start the merge.
@@ -460,7 +479,7 @@ and 16 for drift between lane rates. At start, each lane's FIFO begins with that
 lane's next marker word, so the four FIFOs start on one pattern period and not in
 one common cycle. A pop takes one word from every FIFO when all four hold one,
 and the words go out on ``dec_data`` with ``dec_valid`` one cycle later. Every
-128th pop is a marker pop, and all four words there must equal the marker.
+128th pop is a marker pop, and all four words there must match the marker.
 
 The merge flushes all four FIFOs and restarts alignment from step 1, and
 counts a restart, when a lane drops ``dec_ready`` or unlocks, a FIFO is written
@@ -498,8 +517,9 @@ lane's processed records and then issues the group as 15 (7H + 1) accumulates
 to the lane's weight bank, one per cycle, in parameter order.
 
 Weight bank. Word p (0 to 7H) holds the accumulator of parameter p and word
-32 + p its master weight, both 64-bit signed. The weight = sat(master >>> 16,
-8). After ``crst_n`` the bank controller writes every master with its default
+32 + p its master weight, both 64-bit signed. The weight is the master rounded to
+the nearest integer step, sat((master + 2^15) >>> 16, 8), so that a master
+that moves by less than half a step leaves its weight unchanged. After ``crst_n`` the bank controller writes every master with its default
 shifted left by 16 and clears every accumulator, and accepts nothing else until
 then. An accumulate adds its value to its word. Accumulates may come in every
 cycle, back to back on one word. Every accumulate is applied, in issue order,

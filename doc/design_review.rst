@@ -1,0 +1,181 @@
+Design review of muharraq-rxeq
+==============================
+
+The plan was reviewed against the requirements before design work. Each
+finding below was shown with a failing case, and the plan was changed to answer
+it. R1 to R12 are the findings on the first plan. S1 to S4 are cases raised
+later against the merge, alignment and training design, and reviewed the same
+way. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
+muharraq-rxeq*.
+
+Bench runs are named by their ``test=`` argument. The status column records
+whether the covering test or run has passed, and it is updated from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - One accumulate a parameter a record asks 3.75 accumulates a cycle of a
+       bank port that takes one. The engine falls to one record in 15 cycles
+       and most records are dropped.
+     - high
+     - The engine interleaves the lanes record by record, sums each parameter
+       over a group of records and issues one burst a group. Recompute weights
+       come from top registers, not from the bank.
+     - ``test=workload`` (no dropped record, bank drain within the fill time),
+       ``test=train``, and a bank controller test with accumulates every cycle
+       on one word
+     - planned
+   * - R2
+     - Lanes at +200 and -200 ppm drift apart by a word every 2,650 cycles.
+       The leading lane's latency passes the bound within the simulation, and
+       any FIFO depth overflows in time.
+     - high
+     - The lanes share one transmitter's long-term rate, and the merge FIFOs
+       absorb idle-cycle differences and wander only. S2 adds room for drift
+       in the test condition.
+     - ``tests/ppm`` at a common offset of -200, 0 and +200 ppm with wander
+       and skew a lane, and at distinct static offsets
+     - planned
+   * - R3
+     - A reset pulse on one lane stops the pops. The other lanes keep about 24
+       extra words for good, and a longer outage overflows them and slips
+       those lanes by a word.
+     - high
+     - A reset, an unlock or a merge fault on any lane flushes all four FIFOs
+       and restarts alignment, and the FIFOs start again together (refined by
+       S1).
+     - ``test=reset_r`` (each lane alone in traffic, alignment and latency
+       after recovery), ``test=overflow``
+     - planned
+   * - R4
+     - A short ``rrst_n`` pulse clears the write pointer after the read side
+       has left reset. The read side sees a wrapped pointer difference and
+       reads unwritten entries for hundreds of cycles.
+     - high
+     - Each side's reset is synchronized into the other domain, and each side
+       stays held until its copy of the other pointer has read zero. Minimum
+       reset lengths are given for each clock, shift included.
+     - ``test=reset_min``, ``test=reset_r``, ``test=reset_c``
+     - planned
+   * - R5
+     - The top adds at least 2 cycles and up to 2 more of waiting. A
+       partition that uses all 16 cycles misses the bound at the port. A
+       deskew of 0 to 31 cannot correct a lane 32 words early.
+     - medium
+     - The partition takes at most 12 cycles and the top 4, checked at the top
+       port. ``dsk_delay`` runs from 0 to 32 over 33 entries.
+     - ``test=skew`` (latency at deskew 0 and 32), ``test=workload``
+     - planned
+   * - R6
+     - A commit that switches both layers in one cycle computes the words
+       between the layers with old layer-1 and new layer-2 weights.
+     - medium
+     - The commit travels with the first word of the new set, and each layer
+       switches when that word reaches it.
+     - ``test=model`` (every decision and error word across commits)
+     - planned
+   * - R7
+     - A record can wait about 2,100 cycles. A commit in that time pairs its
+       old errors with new activations, and which records are hit depends on
+       hand-over timing.
+     - medium
+     - Each record carries its weight-set number and is recomputed with that
+       set. The top keeps the current and previous sets, and the update
+       interval is at least 12 groups.
+     - ``test=train`` (gradients and weights against the model over several
+       update intervals)
+     - planned
+   * - R8
+     - A 3-bit control crossing bit by bit from 011 to 100 can show any code
+       for a cycle. A ring reset alone returns running ``cclk`` controls to
+       their defaults.
+     - medium
+     - Controls cross as one held bus through a four-phase handshake, and the
+       ``cclk`` copy resets with ``crst_n`` only.
+     - ``test=ring`` (writes in traffic), ``test=reset_rg``
+     - planned
+   * - R9
+     - Counted bottom-up the top is about 45,000 cells, not 32,000, and with
+       the macros it fills a band of 50 um.
+     - high
+     - The band grows and first synthesis sets the outline. The merge FIFOs
+       stay small (8 words, 24 after S2, which the plan's outline includes).
+     - first synthesis cell count of the top, placed top utilization
+     - planned
+   * - R10
+     - Twelve macros with their pin channels need about 200 um of band.
+       Centred, they cover the band over lanes 1 and 2 and leave slivers for
+       those lanes' logic.
+     - medium
+     - Each lane's macros sit above its own partition with the lane's logic
+       beside them. The engine sits in the middle and reaches the banks
+       through pipeline registers.
+     - placed top picture and congestion, distance of each lane's logic to
+       its partition pins
+     - planned
+   * - R11
+     - A weight bit drives 132 gate inputs in layer 1 and 160 in layer 2. A
+       buffer tree for that load takes a large part of the cycle.
+     - medium
+     - Replicas at about 24 gate inputs each, about 800 weight flops a lane,
+       placed beside their multipliers.
+     - placed slow-corner timing of the partition, worst paths from weight
+       registers
+     - planned
+   * - R12
+     - ASAP7 has no flop with a synchronous reset. Resetting all flops puts a
+       gate in front of each D, about 13% of a partition's cells.
+     - medium
+     - Only control state resets. Datapath and storage registers are
+       qualified by valid bits.
+     - four-state simulation (no control output unknown after reset)
+     - planned
+   * - S1
+     - The merge FIFOs start in one common cycle, but the lanes' words of one
+       transmit time arrive up to a few cycles apart. A lane whose word came
+       just before the start stays one word ahead, and each later pop pairs
+       words a word apart.
+     - high
+     - Each FIFO starts at its lane's marker word, and each marker pop
+       checks that all four words are the marker. A failed check restarts the
+       merge.
+     - ``test=skew`` (distinct skews, word-aligned output), ``tests/ppm``
+     - planned
+   * - S2
+     - At distinct static offsets the leading lane gains a word every 2,650
+       cycles, about 15 in 40,000. An 8-word FIFO overflows within the ppm
+       simulation, and the lane's wait breaks the latency bound.
+     - high
+     - Merge FIFOs of 24 words (8 for idle cycles and wander, 16 for drift),
+       and the wait in the FIFO counts as the lane's deskew in the latency
+       bound.
+     - ``tests/ppm`` at distinct static offsets (no buffer overflow, no merge
+       restart, latency within the bound with the wait as deskew)
+     - planned
+   * - S3
+     - A lane skewed by a number of symbols that is not a multiple of 20 has
+       its marker across two words. A whole-word deskew cannot align it, and a
+       detector that looks at offset 0 only never locks.
+     - high
+     - The detector tests all 20 offsets, and the partition's symbol shifter
+       (``dsk_shift``, 0 to 19) corrects the rest before the deskew line.
+     - ``test=skew`` with skews that are not multiples of 20 symbols
+     - planned
+   * - S4
+     - After a lane outage, records captured before it can reach the engine
+       when their weight set is no longer held at the top. Recomputed with
+       another set, their gradients differ from the model's.
+     - medium
+     - The engine discards a record whose set is neither the lane's current
+       nor its previous one and counts it in ``STALE_N``.
+     - ``test=train`` with a lane outage during training (``STALE_N`` and
+       weights against the model)
+     - planned

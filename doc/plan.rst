@@ -1,0 +1,856 @@
+Plan of muharraq-rxeq
+=====================
+
+muharraq-rxeq is the receive equalizer of a four-lane 200G-FR4 PAM4 module
+DSP on ASAP7. Each lane's converter delivers 40 six-bit samples on each edge
+of the lane's recovered clock. A lane partition (``rxeq_lane``) moves them into
+the core clock through an elastic buffer, equalizes 20 symbols a cycle with a
+two-layer convolutional network, slices PAM4, forms the decision-directed error
+and delays its decisions by the lane's deskew. The top (``rxeq_top``) merges
+the four lanes into one 160-bit decision word for the FEC, finds the alignment
+pattern on each lane and trains the network on chip from records that the
+partitions capture.
+
+What is seen at the ports and in the registers is specified in *Interface of
+muharraq-rxeq*, and these notes do not repeat it. They give the structure
+behind it, the floorplan and clocking, and the derivation of the main sizes and
+margins. Figures that rest on the architecture's cell counts or on the SRAMs'
+typical-only timing are estimates, and we mark them so.
+
+Normal operation
+----------------
+
+In traffic a lane delivers a word in 17 of 18 core cycles. The word
+passes the partition's pipeline in a fixed number of cycles and enters the
+deskew line, which lets it go once the lane's deskew count of later words has
+entered. The lane's merge FIFO at the top holds it until all four lanes have a
+word, and the merge pops the four together onto ``dec_data``.
+
+One word in 16 also becomes a capture record. The capture writer stores the
+lane's records in its two banks in turn. The engine reads full banks, lane by
+lane and record by record, recomputes the first layer with the weight set that
+produced each record, and sums the gradients over groups of 16 records. The
+weight bank controller adds each group's sums to the lane's accumulators. After
+the programmed number of groups the weight update folds the accumulators into
+the master weights and loads the new set into the partition, where each layer
+switches to it when the first word of the set reaches that layer.
+
+Alignment runs after reset and after any merge fault (*Interface of
+muharraq-rxeq*, sections Alignment pattern and Merge). Training runs
+independently of alignment, from the records of the lanes that deliver.
+
+Levels and units
+----------------
+
+The partition is hardened once and placed four times (``u_lane0`` to
+``u_lane3``). Everything else belongs to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level
+     - placed
+   * - input register, elastic buffer write side
+     - ``rxeq_lane``
+     - partition
+     - south part, ``rclk`` area
+   * - elastic buffer read side, layer 1, layer 2, slicer
+     - ``rxeq_lane``
+     - partition
+     - middle, in symbol order from west to east
+   * - capture, symbol shifter, deskew line, weight registers
+     - ``rxeq_lane``
+     - partition
+     - north part, weight replicas beside their multipliers
+   * - ring node and control handshake
+     - ``rxeq_ring_node``, ``rxeq_cfg_xfer``
+     - partition and top
+     - near the ring pins
+   * - capture writer
+     - ``rxeq_capwr``
+     - top, one a lane
+     - capture channel between the lane's two banks
+   * - weight bank controller
+     - ``rxeq_wbank``
+     - top, one a lane
+     - lane region, beside the weight bank
+   * - lane merge and alignment detector
+     - ``rxeq_merge``, ``rxeq_align``
+     - top
+     - FIFO and detector in each lane region
+   * - backpropagation engine
+     - ``rxeq_bp``
+     - top
+     - middle of the band
+   * - weight update
+     - ``rxeq_wupd``
+     - top
+     - middle of the band, weight-load drivers in each lane region
+   * - ring master
+     - ``rxeq_ring_master``
+     - top
+     - near the east pins, over ``u_lane3``
+
+Clocks and modes
+----------------
+
+``cclk`` comes from the chip PLL and is one domain over the top and all four
+partitions. ``rclk0`` to ``rclk3`` come from the lanes' timing-recovery loops.
+The four lanes carry one far-end transmitter. Their recovered clocks share one
+long-term rate, offset from ``cclk`` by up to 200 ppm, and each lane adds
+wander and skew of its own. ``rgclk`` drives the register ring. All of these are
+asynchronous to one another, and the constraints declare them as separate
+clock groups. Periods and the shift frequency are given in *Interface of
+muharraq-rxeq*, section Clocks and resets.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - elastic-buffer pointers, both directions
+     - 4-bit Gray code, two-flop synchronizer, bounded in the constraints by a
+       maximum delay without clock latency and a bus skew limit
+   * - elastic-buffer entries read in ``cclk``
+     - qualified by the synchronized write pointer
+   * - ring controls to ``cclk`` and status back
+     - held bus with a four-phase handshake
+   * - resets
+     - one synchronizer a domain and level, plus the elastic buffer's
+       cross-domain hold sequence
+
+In ``shift`` all clock inputs run at the shift frequency with ``scan_en``
+and ``test_mode`` high. The scan chains are split by clock domain, and no shift
+path crosses between clocks. Both modes are timed at the slow and fast corners.
+
+Reset domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - synchronizers
+   * - ``crst_n``
+     - every ``cclk`` register of the top and the partitions
+     - one in the top and one in each partition
+   * - ``rrstN_n``
+     - input register and write side of lane N
+     - one in partition N
+   * - ``rgrst_n``
+     - ring nodes and the ring side of each handshake
+     - one in the top and one in each partition
+
+Only the synchronizers have asynchronous clears. Control state resets
+synchronously from the synchronized reset, and datapath registers carry no
+reset (*Interface of muharraq-rxeq*, section Clocks and resets).
+
+Because the top and each partition synchronize ``crst_n`` separately, a
+partition can leave reset one cycle after the top. The top's first transfer to
+a partition is the default weight set, which follows the weight-bank
+initialisation. No transfer can then reach a partition that is still in reset.
+
+Floorplan
+---------
+
+The four partitions sit in a row along the south edge, ``u_lane0`` in the
+west. The band above them holds the top's logic and the twelve SRAMs. All
+partitions are placed in orientation R0, because the ring enters each partition
+on its east edge.
+
+::
+
+                north edge: dec_data by lane, cclk at the centre
+   +--------------------------------------------------------------------------+
+   | AcA W  lane 0   AcA W  lane 1    engine    lane 2  W AcA   lane 3  W AcA |
+   | rows over the partitions' north pins                      east pins here |
+   |  +---------+      +---------+      +---------+      +---------+          |
+   |  | u_lane0 |      | u_lane1 |      | u_lane2 |      | u_lane3 |          |
+   |  +---------+      +---------+      +---------+      +---------+          |
+   | south strip: port buffers                                                |
+   +--------------------------------------------------------------------------+
+             south edge: each lane's samples under its partition
+
+   A: capture bank.  c: capture channel with the capture writer.
+   W: weight bank.
+
+.. list-table:: Outline (estimates)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition core
+     - about 88.8 x 177.7 um
+   * - partition outline, with a 1.08 um core margin
+     - about 91.0 x 179.8 um
+   * - partition pitch
+     - a multiple of 1.728 um, leaving a channel of 8 to 10 um
+   * - strip from the die edge to ``u_lane0`` and ``u_lane3``
+     - 5.184 um
+   * - strip from the south die edge to the partitions
+     - 5.4 um
+   * - core margin of the top
+     - 1.08 um
+   * - band, from the partitions to the north die edge
+     - about 50.4 um
+   * - die
+     - about 402.0 x 235.6 um (1.71 to 1)
+
+The outline follows from the cell counts, and first synthesis sets it (Outline
+and utilization). The partition pitch of 1.728 um is a multiple of the site
+and of the M1, M3, M5 and M7 track pitches, so all four copies meet the tracks
+alike.
+
+Rows narrower than 14 um get no taps. The channels between partitions and the
+strips at their sides are narrower, so their rows are removed and they carry
+routing only. The south strip keeps its rows for the lane ports' buffers.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each lane's macros stand against the north edge of the core, above the lane's
+partition. Lanes 0 and 1 keep them on the west side of their column and lanes
+2 and 3 on the east side, which leaves the middle of the band to the engine.
+The macros carry their pins on one long edge (M4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place in the lane's group
+     - pins face
+   * - outer capture bank
+     - outer end of the column
+     - the capture channel
+   * - inner capture bank
+     - across a 17.28 um capture channel from the outer bank
+     - the capture channel
+   * - weight bank
+     - back to back with the inner capture bank, 0.864 um apart
+     - the lane's logic
+
+The capture channel holds 14 um of tapped rows plus the row halos, and the
+capture writer and its hold buffers are placed there, between the two banks that
+it writes. The weight bank faces the lane's logic, which keeps the accumulate
+loop short. Lanes 0 and 1 use MY for the outer capture bank and the weight
+bank and R0 for the inner capture bank, and lanes 2 and 3 the mirror of that.
+A soft placement blockage in front of each macro's pin edge keeps room for the
+hold buffers that each SRAM input needs at both corners.
+
+The groups leave three logic regions in the band. Lane 0's logic lies between
+the first two groups and lane 3's between the last two. The middle region holds
+lane 1's logic at its west end, lane 2's at its east end, and the engine and
+the weight update between them. The engine may spread into the side regions.
+Below the groups a strip of full-width rows runs over the partitions, where the
+top's registers for the partition ports sit above their pins. Capture-bank
+reads and accumulate bursts are registered at both ends of each crossing of
+the band, and they cross the macros on M5 to M7, because the macros block M1 to
+M4 only.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - layer
+     - placement
+   * - partition
+     - south
+     - M5
+     - ``rclk`` and ``rrst_n`` at the centre, ``lane_data[119:0]`` to the
+       west of them and ``lane_data[239:120]`` to the east
+   * - partition
+     - north
+     - M5
+     - from west to east: ``dec_*``, ``dsk_*``, ``cclk`` and ``crst_n`` at
+       the centre, ``wt_*`` and ``node_id``, ``cap_*``
+   * - partition
+     - east
+     - M4
+     - scan inputs and controls at mid height, ``rgclk``, ``rgrst_n`` and
+       the ring inputs at about three quarters of the height
+   * - partition
+     - west
+     - M4
+     - scan outputs at mid height, ring outputs at the height of the ring
+       inputs
+   * - top
+     - south
+     - as the partition pin
+     - each lane pin directly under the ``u_laneN`` pin that takes it
+   * - top
+     - north
+     - M5
+     - ``cclk`` at the centre with ``crst_n`` and ``dec_valid`` beside it,
+       lane N's 40 bits of ``dec_data`` above lane N's logic, between its
+       weight bank and the centre
+   * - top
+     - east
+     - M4
+     - ring, ``rgclk``, ``rgrst_n`` and scan, in the rows between
+       ``u_lane3`` and the macros above it
+
+Each lane bus runs straight up from the die edge into its partition across
+the south strip. Inside the partition the input register and the eight buffer
+entries fill the south rows behind the pins. The gap at the centre of the bus
+leaves a free column for the write pointer, the read pointer's synchronizer
+and the read side's synchronizer of the write pointer. Those registers are kept
+in one small placement region there, at the boundary between the ``rclk`` area
+and the read side. This keeps each Gray pointer bit to a wire of a few
+micrometres, well inside the crossing bound.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+   * - partition
+     - M1 to M6
+     - rails on M1 and M2, straps on M5 and M6, supply pins on M6
+   * - top
+     - M1 to M7
+     - rails and an M5 and M6 mesh in the band, M7 straps over the die, M8
+       ties and the supply pins to the chip
+   * - SRAM macros
+     - block M1 to M4
+     - supply pins on M4, joined to the M5 straps over each macro
+
+Clock trees
+-----------
+
+``cclk`` enters at the centre of the north edge. The top's tree runs down the
+middle region into the strip above the partitions and branches east and west
+there, in a balanced pair of branches to the four partitions' ``cclk`` pins.
+Inside a partition the tree is built from the north pin. The top's sinks
+are delayed to the window of the partitions' leaves. The budgets below hold at
+the slow corner, and the flat timing across the hierarchy is the final check.
+
+.. list-table:: ``cclk`` budget (ps)
+   :header-rows: 1
+
+   * - segment
+     - insertion
+     - skew
+   * - top port to the four partition pins
+     - 230 to 250
+     - 20
+   * - partition pin to its leaves
+     - 300 to 350
+     - 50
+   * - partition leaves from the top port
+     - 530 to 600
+     - 70
+   * - top leaves from the top port
+     - 550 to 630
+     - 80
+   * - every leaf, as required
+     - 650 at most
+     - 120
+
+The union of the two windows spans 530 to 630 ps, which leaves 20 ps against
+each limit.
+
+``rclkN`` runs from its pin on the south edge to the partition's pin straight
+above it, and the top adds no buffer. The partition's tree serves the input
+register, the buffer entries, the write pointer and the read pointer's
+synchronizer, all in the south area. It is built to a skew of 60 ps and an
+insertion of 370 ps, keeping 10 ps for the top's wire.
+
+``rgclk`` enters on the east edge. Its tree reaches the ring master, the top's
+handshakes and the four partitions' ``rgclk`` pins within 50 ps of one another.
+Each ring hop is registered on both sides at 200 MHz. Setup has nanoseconds of
+slack, and only hold needs repair at the hops between partitions.
+
+The shift mode uses the same trees at 100 MHz. Its timing is checked at both
+corners like ``func``.
+
+Ring path
+~~~~~~~~~
+
+The ring enters on the east edge, passes the ring master's node and goes into
+``u_lane3`` on its east edge. It leaves each partition on its west edge and
+crosses the channel into the next one, through ``u_lane2`` and ``u_lane1`` to
+``u_lane0``. The ring pins of a partition sit at one height on both edges, so
+each hop runs straight over its channel. From ``u_lane0``'s west pins the ring
+climbs the west strip into the band, returns east through the band to the ring
+master near the east pins and leaves on the east edge. That return is about
+400 um of buffered wire, a small part of the 5 ns period, and needs no
+register.
+
+Power grid
+----------
+
+The static IR limit of 3% a rail is shared between the levels, because their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured from
+   * - partition
+     - 1%
+     - its M6 supply pins to its cells
+   * - top
+     - 2%
+     - the M8 supply pins to the partitions' M6 pins and to the top's cells
+       and macros
+
+The partition grid has followpin rails on M1 and M2 and straps on M5 (0.12 um)
+and M6 (0.288 um), both at a 10.8 um pitch, and brings its supply out as M6
+pins. The top has the same rails and an M5 and M6 mesh at a 5.4 um pitch in the
+band. Its M7 straps (0.544 um at a 10.8 um pitch) run north to south over the
+whole die and land on the partitions' M6 pins and on the band's M6. M8 straps
+(1.6 um at a 21.6 um pitch) tie the M7 straps across the die and carry the
+supply pins to the chip. Each SRAM's M4 supply pins are joined to the M5 straps
+over the macro. These widths and pitches are the starting point, and the
+static IR analysis with the workload's activity decides them.
+
+For the analysis each 256x64 macro draws 4 mW and each 64x64 macro 3 mW,
+44 mW in the band in all, 11 mW of it over each lane. The logic's share comes
+from the workload run and is not yet available.
+
+Derivations
+-----------
+
+Idle-cycle share
+~~~~~~~~~~~~~~~~
+
+A lane delivers 26.5625 GSa/s and the read side can take 20 samples in each
+core cycle, 28.125 GSa/s. The ratio is 17/18, and one core cycle in 18 carries
+no word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - idle share
+   * - nominal rates
+     - 5.56%
+   * - lanes 200 ppm fast against ``cclk``
+     - 5.54%
+   * - lanes 200 ppm slow against ``cclk``
+     - 5.57%
+
+The read side is therefore faster than the write side in all cases, and rate
+offsets do not build up in the elastic buffer.
+
+Elastic-buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+The write side sees an entry as in use from the edge that writes it until the
+returned read pointer shows it free. The longest such time, at worst clock
+phases, follows the pointer round trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (ps)
+   * - write pointer to the first ``cclk`` synchronizer stage
+     - 450
+   * - capture by the first stage, worst phase
+     - 711
+   * - second stage
+     - 711
+   * - lower half read
+     - 711
+   * - upper half read, read pointer steps
+     - 711
+   * - one cycle late when two entries become visible together
+     - 711
+   * - read pointer to the first ``rclk`` stage
+     - 450
+   * - capture by the first stage, worst phase
+     - 1,506
+   * - second stage
+     - 1,506
+   * - total
+     - 7,467, or 4.96 ``rclk`` periods
+
+An entry is therefore held for at most five write cycles, and five entries are
+in flight at worst. We use eight. The remaining three entries absorb 4.5 ns of
+wander by which the recovered clock can run ahead of its mean phase before the
+write side sees the buffer full. Rate offsets cost nothing (Idle-cycle share).
+Eight is also the size that a 4-bit Gray pointer addresses with one bit to tell
+full from empty, and the next size up would double the 1,920 storage flops.
+
+Latency split
+~~~~~~~~~~~~~
+
+The bound of 16 cycles plus the deskew is shared as 12 cycles for the partition
+and 4 for the top. The partition's stages are the plan for the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - upper half read into the window register
+     - 1
+   * - layer 1: products, tap sum with bias, shift and clip
+     - 3
+   * - layer 2: products, sum over 3H taps with bias
+     - 3
+   * - slicer and error
+     - 1
+   * - symbol shifter
+     - 1
+   * - deskew line at a delay of 0 and output register
+     - 1
+   * - spare for the RTL
+     - 2
+   * - partition
+     - 12
+   * - top: merge FIFO write
+     - 1
+   * - top: pop into the output register
+     - 1
+   * - top: wait for other lanes' idle cycles
+     - 2
+   * - top
+     - 4
+
+Entries become visible to a read side every 2 or 3 cycles, since an ``rclk``
+period is 2.12 core cycles, and synchronizer resolution can move one of them by
+a cycle. A lane therefore idles at most 2 cycles in a row, and a word waits at
+most 2 cycles for the other lanes' words. Longer waits come from wander and
+drift, and *Interface of muharraq-rxeq*, section Latency, counts them with the
+deskew.
+
+Deskew range
+~~~~~~~~~~~~
+
+The requirements ask for up to 32 words of deskew. The alignment counts how far
+a lane is ahead, from 0 to 32 words, which gives 33 values, and ``dsk_delay``
+has 6 bits.
+A word delayed by D leaves in the cycle in which the D-th later word enters, so
+the line holds D + 1 words at once and needs 33 entries for D = 32, with no
+write-through from the entering word. At 40 bits an entry the line is 1,320
+flops a lane. Together with the symbol shifter it corrects any skew from 0 to
+659 symbols.
+
+Merge FIFO depth
+~~~~~~~~~~~~~~~~
+
+A lane delivers 1.328 G words/s, 0.944 words a core cycle. Two lanes whose
+rates differ by 400 ppm (one at +200 and one at -200 ppm) drift apart by
+3.78 x 10^-4 words a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - one word of drift per 400 ppm
+     - 2,650 cycles
+   * - drift in 40,000 cycles
+     - 15.1 words
+   * - cycles until 16 words of drift
+     - 42,350
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO share
+     - words
+   * - idle-cycle differences between lanes
+     - 2
+   * - write to pop
+     - 1
+   * - wander between lanes (about 3.8 ns)
+     - 5
+   * - drift between distinct lane rates
+     - 16
+   * - total
+     - 24
+
+In the field the lanes share one long-term rate and the drift share stays
+unused. It lets the ppm simulation run lanes at distinct static offsets for
+under 40,000 cycles without a merge restart. A longer run at such offsets
+overflows the leading lane's FIFO, and the merge restarts as specified.
+
+Engine throughput
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - records of one lane
+     - one per 16.94 cycles (16 valid cycles at 17/18)
+   * - fill time of a bank of 64 records
+     - 1,084 cycles
+   * - engine rate over the four lanes
+     - one record every 4 cycles
+   * - drain time of one lane's bank
+     - 64 x 16 = 1,024 cycles
+   * - time left for the hand-over of a bank
+     - under 60 cycles
+   * - engine load
+     - 94.4%
+
+The fill time is the same within a cycle at 200 ppm. The engine must drain a
+bank before the lane fills the other one. Its hand-over from one bank to the
+next, including the first read through the band's pipeline registers, must take
+fewer than 60 cycles.
+
+At H = 2 a record needs 516 multiplies: 132 to recompute layer 1, 120 for the
+layer-2 weight gradients, 132 for the deltas and 132 for the layer-1 weight
+gradients. At one record every 4 cycles this is about 130 multipliers.
+
+The engine sums each parameter over a group of 16 of a lane's records and
+issues one accumulate a parameter a group. A lane's bank port then carries 15
+accumulates in 256 cycles while its bank drains, instead of 15 a record.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+An accumulate reads its word, adds and writes it back through the two-port
+weight bank. Back-to-back accumulates on one word make this a loop that
+pipelining cannot remove. We keep it to 6 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - c
+     - address and value registered at the controller
+   * - c + 1
+     - macro read, data out about 0.24 ns after the edge (typical view with
+       the 10% derate, an estimate)
+   * - c + 2
+     - read data registered beside the macro, hit compare against the
+       accumulates ahead
+   * - c + 3
+     - bypass select and 64-bit add
+   * - c + 4
+     - sum registered at the write port
+   * - c + 5
+     - macro write, the word readable from c + 6
+
+A later accumulate on the same word that reads before c + 6 takes the sum from
+the bypass. The bypass therefore covers the four younger accumulates whose
+reads miss the write. The only single-cycle feedback is the add with its bypass
+select, which has most of the 711 ps period.
+
+Parameter count
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameters
+     - count
+   * - layer-1 weights, 3 taps a hidden channel
+     - 3H
+   * - layer-1 biases
+     - H
+   * - layer-2 weights, 3 taps a hidden channel
+     - 3H
+   * - layer-2 bias
+     - 1
+   * - total
+     - 7H + 1 (15 at H = 2, 8 at H = 1)
+
+A lane's 64-word bank holds up to 32 parameters (*Interface of muharraq-rxeq*,
+section Training), which fits both values of H.
+
+Weight fan-out and replicas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each weight bit drives one partial-product gate per bit of the other operand in
+each multiplier of its tap. A single register for 132 or 160 loads would need
+a buffer tree that costs a large part of the cycle. Each weight is therefore
+replicated at about 24 gate inputs a copy, and each copy is placed beside its
+multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layer 1
+     - layer 2
+   * - multipliers a weight
+     - 22 positions
+     - 20 positions
+   * - bits of the other operand
+     - 6 (sample)
+     - 8 (activation)
+   * - gate inputs a weight bit
+     - 132
+     - 160
+   * - copies at 24 inputs
+     - 6
+     - 7
+   * - weight bits at H = 2
+     - 48
+     - 48
+   * - replica flops
+     - 288
+     - 336
+
+The biases feed one adder input a position and are not replicated (24 flops).
+With the shadow set of 120 flops the lane has 768 weight flops, about 800.
+
+A layer's replicas load from the shadow set when the commit's first word
+reaches that layer, which is up to 7 cycles after the commit while the lane
+delivers and later while its read side is held. The shadow set must not change
+in that time. The weight update guarantees this, because it writes a lane's
+shadow set only in the next update. By the count under Update interval minimum,
+at least 3 of the 12 groups before that update hold records computed with the
+committed set in both layers, and those layers have therefore taken it.
+
+Update interval minimum
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps a lane's current and previous weight sets only. A record of set
+s must therefore be processed before set s + 2 replaces them, which happens one
+update interval after the fold that made set s + 1. Records of a lane are
+processed in capture order, and at most two banks (128 records, 8 groups) wait
+at any time. Around a fold a few more records are in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - records of the old set not yet processed at a fold
+     - records
+   * - both capture banks
+     - 128
+   * - in the partition's pipeline and on ``cap_*``
+     - 1
+   * - captured before the commit reaches the lane's words (weight send,
+       commit and pipeline, about 35 cycles)
+     - 3
+   * - total
+     - 132, within 9 groups
+
+An interval of 9 groups would therefore be enough. We set the minimum at 12
+groups (values below act as 12), which keeps 3 groups, about 810 cycles of
+capture, for the bank hand-over and the group in progress at the fold. The
+argument counts records and does not depend on timing. In time, a record waits
+at most about two bank fill times, about 2,170 cycles.
+
+Reset minimum lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset's minimum length is four periods of each clock that it clears
+(*Interface of muharraq-rxeq*, section Clocks and resets, gives the values). Two
+periods cover the synchronizer's two stages. The other two cover a clock whose
+source stretches or drops a period around the reset, which a PLL or a recovery
+loop can do at start-up. In ``shift`` the synchronizers are bypassed, and the
+same four periods give the synchronous control resets several edges with the
+port low.
+
+No reset has to span another domain. The elastic buffer's hold sequence
+stretches each side's reset by what the other side needs. Its 16-cycle hold
+covers the held flag's way into ``rclk`` and the cleared pointer's way back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - func (ps)
+     - shift (ns)
+   * - two ``rclk`` synchronizer stages and one ``rclk`` edge
+     - 4,518
+     - 30
+   * - two ``cclk`` synchronizer stages
+     - 1,422
+     - 20
+   * - total
+     - 5,940, or 8.4 ``cclk`` cycles
+     - 50, or 5 ``cclk`` cycles
+
+The 16 cycles give almost twice the time needed in ``func``. The hold also
+lasts until the synchronized write pointer has read zero twice, which closes
+the sequence whatever the clocks' phases.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area, tap cells included, plus the macro area,
+over the core area. For a partition the core is its outline less the 1.08 um
+margin. For the top the macros are the twelve SRAMs, and the core area is the
+top's core less the partition row (the partitions, the channels between them and
+the strips at their sides), which carries no rows for the top. The top's cells
+are then counted over the band and the south strip, where they can be placed.
+
+The figures below use the architecture's cell estimates and an average of
+0.15 um2 a cell, which is our estimate for a multiplier-heavy ASAP7 mix with
+about one scan flop (0.36 um2) in eight cells. Tap cells sit in each row at
+20 um spacing. The top's count is the architecture's bottom-up 45,000 cells
+plus about 5,000 for the 24-word merge FIFOs (2,560 more flops and their read
+multiplexers), which came after that count.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - first synthesis
+   * - cells
+     - 75,000
+     - pending the run
+   * - cell area
+     - 11,250 um2
+     - pending the run
+   * - tap cells (about 3,900)
+     - 115 um2
+     - pending the run
+   * - core area at 72%
+     - 15,790 um2
+     - pending the run
+   * - core at 2 to 1
+     - 88.8 x 177.7 um
+     - pending the run
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - first synthesis
+   * - cells
+     - 50,000
+     - pending the run
+   * - cell area
+     - 7,500 um2
+     - pending the run
+   * - tap cells (about 4,000)
+     - 117 um2
+     - pending the run
+   * - SRAMs (8 of 702.2 um2, 4 of 234.1 um2)
+     - 6,554 um2
+     - fixed
+   * - core area at 66%
+     - 21,470 um2
+     - pending the run
+   * - of which in the south strip (4.32 um of core over the 399.9 um core
+       width)
+     - 1,730 um2
+     - pending the run
+   * - band height, including the 1.08 um margin
+     - 50.4 um
+     - pending the run
+
+The band height is sensitive to the average cell area. Each 0.01 um2 a cell
+adds about 1.9 um of band, and the architecture's band of about 56 um
+corresponds to about 0.18 um2 a cell. First synthesis gives the cell counts and
+areas. We then size the partition core at 2 to 1 for 72%, and the band for 66%
+over the resulting core width. The SRAMs need 42 um below the core margin, so
+the band must stay at least 44 um tall. The floorplan check in CI holds the
+placed utilization of both levels to 72% and 66%.
