@@ -446,7 +446,7 @@ Lock rule, per lane. The detector looks at each pair of successive words from
 ``dec_data`` and tests the marker at all 20 symbol offsets. A marker found at
 offset o in words k-1 and k starts at symbol o of word k-1 and is credited to
 that word. An unlocked detector keeps one candidate, the word and offset of its
-latest detection. The lane locks when the candidate's offset is found again
+latest detection (the lowest offset where two match in one pair). The lane locks when the candidate's offset is found again
 exactly 128 valid words after the candidate's word. A locked detector tests only
 the expected place, every 128 valid words, and ignores detections elsewhere. It
 unlocks after the marker is missing there three times in a row, and the search
@@ -476,7 +476,7 @@ Merge
 
 Each lane has a merge FIFO of 24 words: 8 for idle-cycle and wander differences
 and 16 for drift between lane rates. At start, each lane's FIFO begins with that
-lane's next marker word, so the four FIFOs start on one pattern period and not in
+lane's next word that matches the marker, so the four FIFOs start on one pattern period and not in
 one common cycle. A pop takes one word from every FIFO when all four hold one,
 and the words go out on ``dec_data`` with ``dec_valid`` one cycle later. Every
 128th pop is a marker pop, and all four words there must match the marker.
