@@ -1,0 +1,48 @@
+include = "signoff/rxeq_top.limits.toml"
+design = "designs/rxeq_top.json"
+
+[files]
+synth = "build/rxeq_top/1_synth.v"
+def = "build/rxeq_top/6_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rxeq_lane"
+lef = "build/rxeq_lane/rxeq_lane.lef"
+lib = { slow = "build/rxeq_lane/rxeq_lane_slow.lib", fast = "build/rxeq_lane/rxeq_lane_fast.lib" }
+
+# Shift keeps the func port budgets
+[[timing.port]]
+name = "lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
