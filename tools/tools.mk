@@ -1,0 +1,54 @@
+# TOOLS
+SYNTH := gatesyn
+LAYOUT := laypnr
+VIEWER := openroad
+
+# SYNTHESIS SETTINGS
+# leak_price weighs SLVT cells against their faster timing. Raise it when
+# the SLVT share of cells passes the specification's 32%.
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_AIM ?= 0.92
+SYNTH_KEEP_MODULES ?=
+SYNTH_WORDS = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM) $(SYNTH_KEEP_MODULES)
+
+# RECIPES
+# $(call synthesize,LEVEL): the level's netlist and its reports
+define synthesize
+	@mkdir -p $(BUILD)/$($1_DESIGN)
+	@echo "synthesis of $($1_DESIGN)"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    SLOW_LIBS="$(SLOW_LIBS)" SYNTH_EXTRA_LIBS="$($1_EXTRA_LIBS)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    SYNTH_TOP=$($1_DESIGN) SYNTH_FILES="$($1_RTL)" SYNTH_SDC=$($1_SDC) \
+	    SYNTH_PARAMETERS="$($1_PARAMETERS)" SYNTH_BLACKBOXES="$($1_BLACKBOXES)" \
+	    SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
+	    SYNTH_OUT=$(BUILD)/$($1_DESIGN) SYNTH_NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v \
+	    $(SYNTH) tools/synth.tcl > $(BUILD)/$($1_DESIGN)/1_synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$($1_DESIGN)/1_synth.log; exit 1; }
+	@grep -E '\[(FLOW-04[0-6]|PROOF-001)\]' $(BUILD)/$($1_DESIGN)/1_synth.log || true
+endef
+
+# $(call layout-stage,LEVEL,SCRIPT,INPUT,RESULT): one stage from INPUT.odb
+# (empty: the netlist) to RESULT.odb and RESULT.def
+define layout-stage
+	@echo "$2 of $($1_DESIGN): $4"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_SDC) \
+	    INPUT=$(if $3,$3.odb) RESULT=$4 VIEW_DIR=$(BUILD)/$($1_DESIGN) \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/$2.tcl > $4.log 2>&1 \
+	    || { tail -30 $4.log; exit 1; }
+endef
+
+# $(call picture,LEVEL,DEF,PNG): an image of a layout, drawn by the open tool
+define picture
+	@echo "picture of $($1_DESIGN): $3"
+	@env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    LAYOUT_DEF=$2 PICTURE=$3 \
+	    $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $3.log 2>&1 \
+	    || { tail -20 $3.log; exit 1; }
+endef
