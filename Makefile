@@ -1,0 +1,141 @@
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+# PLATFORM
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VT := LVT RVT SLVT
+LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
+SLOW_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
+    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+include tools/tools.mk
+
+# LEVELS
+# A level's sources are those that its design description lists.
+design-files = $(if $(wildcard designs/$1.json),\
+    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$1.json"))["files"]))'))
+
+lane_DESIGN := rxeq_lane
+lane_RTL := $(call design-files,rxeq_lane)
+lane_SDC ?= constraints/rxeq_lane.func.sdc
+lane_PARAMETERS := HIDDEN=2
+lane_BLACKBOXES :=
+lane_EXTRA_LEFS :=
+lane_EXTRA_LIBS :=
+
+top_DESIGN := rxeq_top
+top_RTL := $(call design-files,rxeq_top)
+top_SDC ?= constraints/rxeq_top.func.sdc
+top_PARAMETERS := HIDDEN=2
+top_BLACKBOXES := rxeq_lane
+top_EXTRA_LEFS :=
+top_EXTRA_LIBS :=
+
+-include flow/rxeq_top/settings.mk
+
+STAGE_SCRIPTS := flow/setup.tcl
+
+# $(call level-rules,LEVEL): the stages of one level, each redone when the
+# content of what it reads changes
+define level-rules
+$1_DIR := $(BUILD)/$($1_DESIGN)
+$1_SETTINGS := flow/$($1_DESIGN)/config.tcl
+$1_CONSTRAINTS = $$($1_SDC) $$(wildcard constraints/$($1_DESIGN).tcl)
+$1_VIEWS = $$($1_EXTRA_LEFS) $$($1_EXTRA_LIBS)
+
+$$($1_DIR)/1_synth.stamp: $$($1_VIEWS) FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$($1_RTL) $$($1_CONSTRAINTS) tools/synth.tcl $$($1_VIEWS) \
+	    --words "$$($1_PARAMETERS) $$($1_BLACKBOXES) $(VT) $$(SYNTH_WORDS)"
+
+$$($1_DIR)/1_synth.v: $$($1_DIR)/1_synth.stamp
+	$$(call synthesize,$1)
+
+$$($1_DIR)/2_floorplan.stamp: $$($1_DIR)/1_synth.v FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $(STAGE_SCRIPTS) flow/floorplan.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON FLOORPLAN
+
+$$($1_DIR)/2_floorplan.odb $$($1_DIR)/2_floorplan.def &: $$($1_DIR)/2_floorplan.stamp
+	$$(call layout-stage,$1,floorplan,,$$($1_DIR)/2_floorplan)
+
+$$($1_DIR)/3_pins.stamp: $$($1_DIR)/2_floorplan.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/pins.tcl \
+	    flow/scripts/pinplan.py --settings $$($1_SETTINGS) --sections COMMON PINS
+
+$$($1_DIR)/3_pins.odb $$($1_DIR)/3_pins.def &: $$($1_DIR)/3_pins.stamp
+	$$(call layout-stage,$1,pins,$$($1_DIR)/2_floorplan,$$($1_DIR)/3_pins)
+
+$$($1_DIR)/4_pdn.stamp: $$($1_DIR)/3_pins.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/pdn.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON "POWER GRID"
+
+$$($1_DIR)/4_pdn.odb $$($1_DIR)/4_pdn.def &: $$($1_DIR)/4_pdn.stamp
+	$$(call layout-stage,$1,pdn,$$($1_DIR)/3_pins,$$($1_DIR)/4_pdn)
+
+$$($1_DIR)/5_scan.stamp: $$($1_DIR)/4_pdn.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/scan_swap.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON SCAN
+
+$$($1_DIR)/5_scan.odb $$($1_DIR)/5_scan.def &: $$($1_DIR)/5_scan.stamp
+	$$(call layout-stage,$1,scan_swap,$$($1_DIR)/4_pdn,$$($1_DIR)/5_scan)
+
+$$($1_DIR)/6_place.stamp: $$($1_DIR)/5_scan.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/place.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON PLACEMENT
+
+$$($1_DIR)/6_place.odb $$($1_DIR)/6_place.def &: $$($1_DIR)/6_place.stamp
+	$$(call layout-stage,$1,place,$$($1_DIR)/5_scan,$$($1_DIR)/6_place)
+
+$$($1_DIR)/6_place.report.stamp: $$($1_DIR)/6_place.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/report.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON REPORTS
+
+$$($1_DIR)/6_place.timing.rpt: $$($1_DIR)/6_place.report.stamp
+	$$(call layout-stage,$1,report,$$($1_DIR)/6_place,$$($1_DIR)/6_place.report)
+
+$$($1_DIR)/6_place.abstract.stamp: $$($1_DIR)/6_place.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/abstract.tcl \
+	    --settings $$($1_SETTINGS) --sections COMMON
+
+$$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_slow.lib &: $$($1_DIR)/6_place.abstract.stamp
+	$$(call layout-stage,$1,abstract,$$($1_DIR)/6_place,$$($1_DIR)/6_place.abstract)
+
+$$($1_DIR)/6_place.picture.stamp: $$($1_DIR)/6_place.def FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< flow/picture.tcl
+
+$$($1_DIR)/6_place.png: $$($1_DIR)/6_place.picture.stamp
+	$$(call picture,$1,$$($1_DIR)/6_place.def,$$@)
+
+.PHONY: $1-synth $1-floorplan $1-pins $1-pdn $1-scan $1-place $1-report $1-picture $1-abstract $1-outline $1-all
+$1-synth: $$($1_DIR)/1_synth.v
+$1-floorplan: $$($1_DIR)/2_floorplan.odb
+$1-pins: $$($1_DIR)/3_pins.odb
+$1-pdn: $$($1_DIR)/4_pdn.odb
+$1-scan: $$($1_DIR)/5_scan.odb
+$1-place: $$($1_DIR)/6_place.odb
+$1-report: $$($1_DIR)/6_place.timing.rpt
+$1-picture: $$($1_DIR)/6_place.png
+$1-abstract: $$($1_DIR)/$($1_DESIGN).lef
+$1-all: $1-place $1-report $1-picture
+$1-outline: $$($1_DIR)/5_scan.odb
+	$(PYTHON) flow/scripts/outline.py $$($1_DIR)/5_scan.cells.json \
+	    --settings $$($1_SETTINGS)
+endef
+
+$(eval $(call level-rules,lane))
+$(eval $(call level-rules,top))
+
+.DELETE_ON_ERROR:
+.PHONY: all clean-lane clean-top FORCE
+all: lane-all lane-abstract top-all
+
+clean-lane:
+	rm -rf $(lane_DIR)
+
+clean-top:
+	rm -rf $(top_DIR)
+
+FORCE:

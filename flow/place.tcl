@@ -1,0 +1,24 @@
+source flow/setup.tcl
+
+set_dont_use $dont_use
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+run_level_scripts $place_scripts
+
+write_cell_summary $result.cells.json
+report_design_area
+save_stage

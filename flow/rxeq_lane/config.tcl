@@ -1,0 +1,39 @@
+# COMMON
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set clock_layer M5
+set signal_layers M2-M6
+set clock_layers M4-M6
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# FLOORPLAN
+# The outline holds the scan-swapped netlist with its taps at 72% of the core
+# (58,073 cells, 9,814 um2), twice as tall as wide. make lane-outline checks it.
+set die_width 84.672
+set die_height 168.480
+set core_margin 1.08
+set target_utilization 72
+set aspect_ratio 2.0
+set floorplan_scripts {}
+
+# PINS
+set pin_script flow/rxeq_lane/pins.py
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set tap_distance 20
+set strap_pitch_m5 10.8
+set strap_pitch_m6 10.8
+set supply_pin_layer M6
+set pdn_scripts {}
+
+# SCAN
+set scan_exclude {*_sync.stage* *_sync.q*}
+
+# PLACEMENT
+set place_density 0.78
+set place_scripts {}
+
+# REPORTS
+set report_scripts {flow/rxeq_lane/report_units.tcl}

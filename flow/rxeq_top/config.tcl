@@ -1,0 +1,51 @@
+# COMMON
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set clock_layer M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# FLOORPLAN
+# The die follows from the partition's abstract. The four copies stand in a row
+# on one pitch, a multiple of the site and of the M1, M3, M5 and M7 pitches
+# (1.728 um), with channels of 8 to 10 um, and the band above them holds the
+# top's logic and SRAMs. The band height is that of the first estimate of the
+# top (45,000 cells and twelve SRAMs at 66%).
+set lane_abstract [lsearch -inline -glob $::env(CELL_LEFS) *rxeq_lane*.lef]
+if {$lane_abstract eq ""} { error "no abstract of rxeq_lane among the LEF files" }
+set lef_handle [open $lane_abstract]
+if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $lef_handle] -> lane_width lane_height]} {
+    error "no SIZE in $lane_abstract"
+}
+close $lef_handle
+set lane_pitch [expr {ceil(($lane_width + 8.0) / 1.728 - 1e-6) * 1.728}]
+set lane_side 5.184
+set lane_south 5.4
+set band_height 56.0
+set core_margin 1.08
+set die_width [expr {2 * $lane_side + 3 * $lane_pitch + $lane_width}]
+set die_height [expr {$lane_south + $lane_height + $band_height}]
+set target_utilization 66
+set aspect_ratio 1.7
+set capture_channel 19.008
+set row_halo 2.0
+set floorplan_scripts {flow/rxeq_top/floorplan.tcl}
+
+# PINS
+set pin_script flow/rxeq_top/pins.py
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set tap_distance 20
+set supply_pin_layer M8
+set grid_script flow/rxeq_top/pdn.tcl
+set pdn_scripts {}
+
+# SCAN
+set scan_exclude {}
+
+# PLACEMENT
+set place_density 0.70
+set place_scripts {}

@@ -1,0 +1,31 @@
+# BAND GRID
+# Rails and the M5/M6 mesh feed the band's cells. M5 also crosses the SRAMs, whose
+# supply pins are horizontal M4 bars.
+define_pdn_grid -name top -voltage_domains CORE -pins $::supply_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# TOP STRAPS
+# M7 runs north to south over the partitions and lands on their M6 supply pins. M8
+# ties the M7 straps across the die and carries the chip's supply pins.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# pdngen packs V6 cuts 34 nm apart and the rules want 45, so the cut pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.1 0.1}
+
+# PARTITIONS
+define_pdn_grid -name lanes -macro -cells rxeq_lane -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMS
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid srams -layers {M4 M5}
+
