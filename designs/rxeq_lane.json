@@ -1,21 +1,22 @@
 {
   "top": "rxeq_lane",
   "files": [
-    "rtl/rxeq_sync.sv",
-    "rtl/rxeq_rst_sync.sv",
-    "rtl/rxeq_icg.sv",
-    "rtl/rxeq_ring_node.sv",
+    "rtl/rxeq_capture.sv",
     "rtl/rxeq_cfg_xfer.sv",
+    "rtl/rxeq_csa.sv",
+    "rtl/rxeq_dskew.sv",
     "rtl/rxeq_eb.sv",
-    "rtl/rxeq_wcopy.sv",
-    "rtl/rxeq_wregs.sv",
+    "rtl/rxeq_icg.sv",
     "rtl/rxeq_l1.sv",
     "rtl/rxeq_l2.sv",
-    "rtl/rxeq_slicer.sv",
-    "rtl/rxeq_capture.sv",
-    "rtl/rxeq_dskew.sv",
+    "rtl/rxeq_lane.sv",
     "rtl/rxeq_lane_regs.sv",
-    "rtl/rxeq_lane.sv"
+    "rtl/rxeq_ring_node.sv",
+    "rtl/rxeq_rst_sync.sv",
+    "rtl/rxeq_slicer.sv",
+    "rtl/rxeq_sync.sv",
+    "rtl/rxeq_wcopy.sv",
+    "rtl/rxeq_wregs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,8 +61,10 @@
       "rtl/rxeq_bp.sv",
       "rtl/rxeq_bp_fetch.sv",
       "rtl/rxeq_bp_group.sv",
+      "rtl/rxeq_bp_pair.sv",
       "rtl/rxeq_bp_slot.sv",
       "rtl/rxeq_capwr.sv",
+      "rtl/rxeq_marker_match.sv",
       "rtl/rxeq_merge.sv",
       "rtl/rxeq_merge_fifo.sv",
       "rtl/rxeq_ring_master.sv",
