@@ -106,8 +106,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rxeq_lane.func.sdc",
-      "constraints/rxeq_lane.shift.sdc"
+      "constraints/rxeq_lane.func.sdc"
     ]
   },
   "goal": {

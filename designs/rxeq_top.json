@@ -139,8 +139,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rxeq_top.func.sdc",
-      "constraints/rxeq_top.shift.sdc"
+      "constraints/rxeq_top.func.sdc"
     ]
   },
   "goal": {
