@@ -10,7 +10,7 @@ module rxeq_align_detect (
   input  logic [5:0]  delay_value,
   output logic        ready,
   output logic        locked,
-  output logic [4:0]  offset,
+  output logic        offset_zero,      // locked or candidate offset is 0
   output logic [6:0]  phase,            // valid words since the last marker was seen
   output logic        marker,           // marker seen at its expected place
   output logic [5:0]  dsk_delay,
@@ -18,9 +18,29 @@ module rxeq_align_detect (
   output logic        dsk_load
 );
 
-  logic clear;
+  // COMMAND REGISTER
+  // The sequence commands come from one unit for all four lanes, so each lane
+  // takes its own copy before the commands fan out to its detector.
+  logic       shift_command;
+  logic       delay_command;
+  logic [5:0] delay_target;
+  logic       clear;
 
-  assign clear = load_shift || load_delay;
+  always_ff @(posedge cclk) begin
+    if (rst) begin
+      shift_command <= 1'b0;
+      delay_command <= 1'b0;
+    end else begin
+      shift_command <= load_shift;
+      delay_command <= load_delay;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    delay_target <= delay_value;
+  end
+
+  assign clear = shift_command || delay_command;
 
   // INPUT REGISTER
   logic [39:0] word;
@@ -126,6 +146,7 @@ module rxeq_align_detect (
   end
 
   // LOCK RULE
+  logic [4:0] offset;
   logic       candidate;
   logic [1:0] misses;
   logic       expected;
@@ -140,6 +161,7 @@ module rxeq_align_detect (
       locked <= 1'b0;
       misses <= 2'd0;
       offset <= 5'd0;
+      offset_zero <= 1'b1;
       phase <= 7'd0;
       marker <= 1'b0;
     end else begin
@@ -160,6 +182,7 @@ module rxeq_align_detect (
       end else if (hit) begin
         phase <= 7'd0;
         offset <= hit_offset;
+        offset_zero <= hit_offset == 5'd0;
         candidate <= 1'b1;
         locked <= candidate && expected && hit_offset == offset;
       end else if (hits_valid) begin
@@ -183,11 +206,11 @@ module rxeq_align_detect (
       dsk_load <= 1'b0;
     end else begin
       dsk_load <= clear;
-      if (load_shift) begin
+      if (shift_command) begin
         dsk_shift <= shift_target;
         dsk_delay <= 6'd0;
-      end else if (load_delay) begin
-        dsk_delay <= delay_value;
+      end else if (delay_command) begin
+        dsk_delay <= delay_target;
       end
     end
   end

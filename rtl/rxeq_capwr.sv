@@ -80,35 +80,46 @@ module rxeq_capwr (
   end
 
   // DROP COUNT
+  // Drops are counted a cycle late, to keep the count off the lane's valid.
+  logic drop;
+
   always_ff @(posedge cclk) begin
     if (rst) begin
+      drop <= 1'b0;
       dropped <= 16'd0;
-    end else if (first_beat && full[fill_bank] && dropped != 16'hFFFF) begin
-      dropped <= dropped + 16'd1;
+    end else begin
+      drop <= first_beat && full[fill_bank];
+      if (drop && !(&dropped)) begin
+        dropped <= dropped + 16'd1;
+      end
     end
   end
 
   // BANK PINS
-  // Every macro input comes straight from a register, and the engine's read
-  // request is decoded into them in the cycle it arrives.
+  // Every macro input comes straight from a register of its own bank, and the
+  // engine's read request is decoded into them in the cycle it arrives. The
+  // two macros stand apart, so each has its own write data register.
   logic [1:0]  bank_ce;
   logic [1:0]  bank_we;
   logic [7:0]  bank_addr [2];
-  logic [63:0] bank_wdata;
   logic [63:0] bank_rdata [2];
   logic        read_bank;
 
   always_ff @(posedge cclk) begin
-    bank_wdata <= cap_data;
     read_bank <= engine_bank;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic bank_write;
-    logic bank_read;
+    logic        bank_write;
+    logic        bank_read;
+    logic [63:0] bank_wdata;
 
     assign bank_write = write && fill_bank == b[0];
     assign bank_read = rd_en && engine_bank == b[0];
+
+    always_ff @(posedge cclk) begin
+      bank_wdata <= cap_data;
+    end
 
     always_ff @(posedge cclk) begin
       if (rst) begin

@@ -16,7 +16,10 @@ module rxeq_rst_sync (
     end
   end
 
-  // The tester drives every reset directly in scan shift.
-  assign rst_n_sync = test_mode ? arst_n : stage[1];
+  // The tester drives every reset directly in scan shift. The port is only
+  // added to the output in test mode: its clear holds stage 1 low while it is
+  // low, so this matches a select, and in func mode the port has no timing path
+  // past the flops.
+  assign rst_n_sync = stage[1] || (test_mode && arst_n);
 
 endmodule

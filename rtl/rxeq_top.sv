@@ -66,8 +66,22 @@ module rxeq_top #(
     .rst_n_sync (rg_rst_n)
   );
 
-  assign c_rst = !c_rst_n;
   assign rg_rst = !rg_rst_n;
+
+  // CORE RESET TREE
+  // The synchronized core reset leaves the synchronizer through one more
+  // register for each area that it serves: one per lane band, one for the
+  // engine and one for the central control. Every copy is one cycle behind
+  // the synchronizer, so all of them release in the same cycle.
+  logic [3:0] lane_rst;
+  logic       train_rst;
+  logic       ring_rst;
+
+  always_ff @(posedge cclk) begin
+    c_rst <= !c_rst_n;
+    train_rst <= !c_rst_n;
+    ring_rst <= !c_rst_n;
+  end
 
   // LANE SIGNALS
   logic [3:0][39:0]  lane_dec_data;
@@ -239,9 +253,17 @@ module rxeq_top #(
   logic [3:0][15:0] dropped;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
+    logic rst;
+
+    always_ff @(posedge cclk) begin
+      rst <= !c_rst_n;
+    end
+
+    assign lane_rst[n] = rst;
+
     rxeq_capwr u_capwr (
       .cclk       (cclk),
-      .rst        (c_rst),
+      .rst        (rst),
       .cap_data   (cap_data[n]),
       .cap_valid  (cap_valid[n]),
       .cap_last   (cap_last[n]),
@@ -269,7 +291,7 @@ module rxeq_top #(
     .HIDDEN (HIDDEN)
   ) u_train (
     .cclk         (cclk),
-    .rst          (c_rst),
+    .rst          (train_rst),
     .test_en      (test_en),
     .bank_ready   (bank_ready),
     .bank_done    (bank_done),
@@ -299,6 +321,7 @@ module rxeq_top #(
   rxeq_align u_align (
     .cclk        (cclk),
     .rst         (c_rst),
+    .lane_rst    (lane_rst),
     .enable      (align_enable),
     .restart     (align_restart),
     .dec_data    (lane_dec_data),
@@ -316,14 +339,35 @@ module rxeq_top #(
   rxeq_merge u_merge (
     .cclk         (cclk),
     .rst          (c_rst),
+    .lane_rst     (lane_rst),
     .test_en      (test_en),
-    .run          (merge_run),
+    .enable       (merge_run),
     .dec_data_in  (lane_dec_data),
     .dec_valid_in (lane_dec_valid),
     .dec_data     (dec_data),
     .dec_valid    (dec_valid),
     .fault        (merge_fault)
   );
+
+  // STATUS COPIES
+  // Status crosses the die to the ring master, so each lane band and the
+  // alignment unit send it from registers of their own.
+  logic [3:0]       locked_status;
+  logic [3:0][15:0] dropped_status;
+  logic             running_status;
+  logic [15:0]      restarts_status;
+
+  always_ff @(posedge cclk) begin
+    running_status <= merge_run;
+    restarts_status <= restarts;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_status
+    always_ff @(posedge cclk) begin
+      locked_status[n] <= locked[n];
+      dropped_status[n] <= dropped[n];
+    end
+  end
 
   // RING MASTER
   rxeq_ring_master #(
@@ -332,7 +376,7 @@ module rxeq_top #(
     .rgclk               (rgclk),
     .rg_rst              (rg_rst),
     .cclk                (cclk),
-    .c_rst               (c_rst),
+    .c_rst               (ring_rst),
     .ring_in_data        (ring_in_data),
     .ring_in_valid       (ring_in_valid),
     .ring_out_data       (ring_out_data),
@@ -346,10 +390,10 @@ module rxeq_top #(
     .align_restart       (align_restart),
     .upd_groups          (upd_groups),
     .step_shift          (step_shift),
-    .locked              (locked),
-    .merge_running       (merge_run),
-    .restarts            (restarts),
-    .dropped             (dropped),
+    .locked              (locked_status),
+    .merge_running       (running_status),
+    .restarts            (restarts_status),
+    .dropped             (dropped_status),
     .stale_count         (stale_count),
     .cur_set             (cur_set),
     .update_count        (update_count),
