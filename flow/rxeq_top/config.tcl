@@ -50,7 +50,9 @@ set scan_exclude {}
 
 # PLACEMENT
 set place_density 0.70
-set place_scripts {}
+set lane_density 0.72
+set sizing_rounds 16
+set place_scripts {flow/rxeq_top/place_groups.tcl}
 
 # REPORTS
-set report_scripts {}
+set report_scripts {flow/rxeq_top/report_units.tcl}
