@@ -14,10 +14,11 @@ module rxeq_bp #(
   input  logic [3:0][63:0]              rd_data,
   input  logic                          train_enable,
   input  logic [7:0]                    upd_groups,
-  input  logic [3:0][3:0]               cur_set,
-  input  logic [3:0][3:0]               prev_set,
-  input  logic [3:0][NPARAM*8-1:0]      cur_weights,
-  input  logic [3:0][NPARAM*8-1:0]      prev_weights,
+  input  logic [3:0]                    wt_valid,
+  input  logic [3:0][7:0]               wt_data,
+  input  logic [3:0]                    wt_commit,
+  input  logic [3:0][3:0]               wt_set,
+  output logic [3:0][NPARAM*8-1:0]      cur_weights,
   output logic [3:0]                    acc_valid,
   output logic [3:0][3:0]               acc_param,
   output logic [3:0][ACC_W-1:0]         acc_value,
@@ -25,6 +26,15 @@ module rxeq_bp #(
   input  logic [3:0]                    fold_done,
   output logic [3:0][15:0]              stale_count
 );
+
+  // RESET
+  // The engine takes its reset through a register of its own, so that the reset
+  // network from the synchronizer ends here and spreads within the engine in a cycle.
+  logic local_rst;
+
+  always_ff @(posedge cclk) begin
+    local_rst <= rst;
+  end
 
   // RECORD FETCH
   logic [3:0]                  lane_stall;
@@ -41,7 +51,7 @@ module rxeq_bp #(
 
   rxeq_bp_fetch #(.HIDDEN(HIDDEN)) u_fetch (
     .cclk         (cclk),
-    .rst          (rst),
+    .rst          (local_rst),
     .test_en      (test_en),
     .bank_ready   (bank_ready),
     .bank_done    (bank_done),
@@ -49,10 +59,11 @@ module rxeq_bp #(
     .rd_en        (rd_en),
     .rd_addr      (rd_addr),
     .rd_data      (rd_data),
-    .cur_set      (cur_set),
-    .prev_set     (prev_set),
+    .wt_valid     (wt_valid),
+    .wt_data      (wt_data),
+    .wt_commit    (wt_commit),
+    .wt_set       (wt_set),
     .cur_weights  (cur_weights),
-    .prev_weights (prev_weights),
     .stale_count  (stale_count),
     .view_valid   (view_valid),
     .view_lane    (view_lane),
@@ -96,7 +107,7 @@ module rxeq_bp #(
   end
 
   always_ff @(posedge cclk) begin
-    if (rst) begin
+    if (local_rst) begin
       valid_e <= 3'd0;
     end else begin
       valid_e <= {valid_e[2:1], view_valid};
@@ -146,7 +157,7 @@ module rxeq_bp #(
   // GROUPS AND BURSTS
   rxeq_bp_group #(.HIDDEN(HIDDEN), .ACC_W(ACC_W)) u_group (
     .cclk         (cclk),
-    .rst          (rst),
+    .rst          (local_rst),
     .test_en      (test_en),
     .train_enable (train_enable),
     .upd_groups   (upd_groups),

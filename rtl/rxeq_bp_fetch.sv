@@ -12,10 +12,11 @@ module rxeq_bp_fetch #(
   output logic [3:0]                   rd_en,
   output logic [3:0][7:0]              rd_addr,
   input  logic [3:0][63:0]             rd_data,
-  input  logic [3:0][3:0]              cur_set,
-  input  logic [3:0][3:0]              prev_set,
-  input  logic [3:0][NPARAM*8-1:0]     cur_weights,
-  input  logic [3:0][NPARAM*8-1:0]     prev_weights,
+  input  logic [3:0]                   wt_valid,      // weight stream of each lane's update
+  input  logic [3:0][7:0]              wt_data,
+  input  logic [3:0]                   wt_commit,
+  input  logic [3:0][3:0]              wt_set,
+  output logic [3:0][NPARAM*8-1:0]     cur_weights,
   output logic [3:0][15:0]             stale_count,
   output logic                         view_valid,
   output logic [1:0]                   view_lane,
@@ -202,15 +203,96 @@ module rxeq_bp_fetch #(
     assign beat_data[b] = stored;
   end
 
+  // WEIGHT SETS
+  // Each lane's update sends its new weights in parameter order and then commits them.
+  // The engine keeps its own copy of the current and previous set next to the weight
+  // choice, so that only the narrow stream crosses from the lanes, registered at both ends.
+  // The previous set is loaded with whatever was current, also at the first commit
+  // after reset, but it is never chosen while both set numbers are equal.
+  // A commit that arrives with a record's last beat waits one cycle, because the set
+  // numbers are matched in that cycle and the weights are taken in the next. The
+  // update unit keeps the committed number on its set output, so it is still there.
+  logic [3:0][3:0]          cur_set;
+  logic [3:0][3:0]          prev_set;
+  logic [3:0][USED_W-1:0]   prev_weights;        // the output bias is never recomputed
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_set
+    logic                stream_valid;
+    logic                stream_commit;
+    logic                commit_late;
+    logic                commit;
+    logic [7:0]          stream_data;
+    logic [3:0]          stream_set;
+    logic [NPARAM*8-1:0] next_weights;
+    logic [NPARAM*8-1:0] current;
+    logic [USED_W-1:0]   previous;
+    logic                next_clk;
+    logic                commit_clk;
+
+    assign commit = (stream_commit || commit_late) && return_beat != 2'd3;
+
+    always_ff @(posedge cclk) begin
+      if (rst) begin
+        stream_valid <= 1'b0;
+        stream_commit <= 1'b0;
+        commit_late <= 1'b0;
+        cur_set[lane] <= 4'd0;
+        prev_set[lane] <= 4'd0;
+      end else begin
+        stream_valid <= wt_valid[lane];
+        stream_commit <= wt_commit[lane];
+        commit_late <= stream_commit && return_beat == 2'd3;
+        if (commit) begin
+          cur_set[lane] <= stream_set;
+          prev_set[lane] <= cur_set[lane];
+        end
+      end
+      stream_data <= wt_data[lane];
+      stream_set <= wt_set[lane];
+    end
+
+    rxeq_icg u_next_icg (
+      .clk     (cclk),
+      .en      (stream_valid),
+      .test_en (test_en),
+      .gclk    (next_clk)
+    );
+
+    rxeq_icg u_commit_icg (
+      .clk     (cclk),
+      .en      (commit),
+      .test_en (test_en),
+      .gclk    (commit_clk)
+    );
+
+    // New weights shift in from the top, so parameter 0 ends at the bottom.
+    always_ff @(posedge next_clk) begin
+      next_weights <= {stream_data, next_weights[NPARAM*8-1:8]};
+    end
+
+    always_ff @(posedge commit_clk) begin
+      current <= next_weights;
+      previous <= current[USED_W-1:0];
+    end
+
+    assign cur_weights[lane] = current;
+    assign prev_weights[lane] = previous;
+  end
+
   // STALE CHECK AND WEIGHT CHOICE
-  logic [1:0]          record_lane;
-  logic [3:0]          record_set;
-  logic                match_cur;
-  logic                match_prev;
-  logic                fresh;
-  logic                load;
-  logic [USED_W-1:0]   chosen;
-  logic [3:0]          group_count [4];
+  // The set is matched when the last beat arrives, and the weights are taken from the
+  // registered choice in the next cycle, when the working record is also presented.
+  logic [1:0]        record_lane;
+  logic [3:0]        record_set;
+  logic              match_cur;
+  logic              match_prev;
+  logic              fresh;
+  logic              load;
+  logic [3:0]        group_count [4];
+  logic              take;
+  logic [3:0]        take_cur;
+  logic [3:0]        take_prev;
+  logic [USED_W-1:0] chosen;
 
   assign record_lane = tag_lane[5];
   assign record_set = data_q[55:52];
@@ -218,21 +300,47 @@ module rxeq_bp_fetch #(
   assign match_prev = record_set == prev_set[record_lane];
   assign fresh = match_cur || match_prev;
   assign load = tag_valid[5] && return_beat == 2'd3;
-  assign chosen = match_cur ? cur_weights[record_lane][USED_W-1:0] : prev_weights[record_lane][USED_W-1:0];
 
+  // The stale count leaves through a copy, which keeps its wire out of the counting loop.
   for (genvar lane = 0; lane < 4; lane++) begin : g_count
+    logic [15:0] stale;
+
     always_ff @(posedge cclk) begin
       if (rst) begin
+        stale <= 16'd0;
         stale_count[lane] <= 16'd0;
         group_count[lane] <= 4'd0;
-      end else if (load && record_lane == lane) begin
-        if (!fresh && stale_count[lane] != 16'hFFFF) begin
-          stale_count[lane] <= stale_count[lane] + 16'd1;
+      end else begin
+        if (load && record_lane == lane) begin
+          if (!fresh && stale != 16'hFFFF) begin
+            stale <= stale + 16'd1;
+          end
+          if (fresh) begin
+            group_count[lane] <= group_count[lane] + 4'd1;
+          end
         end
-        if (fresh) begin
-          group_count[lane] <= group_count[lane] + 4'd1;
-        end
+        stale_count[lane] <= stale;
       end
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (rst) begin
+      take <= 1'b0;
+    end else begin
+      take <= load;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      take_cur[lane] <= record_lane == 2'(lane) && match_cur;
+      take_prev[lane] <= record_lane == 2'(lane) && !match_cur;
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      chosen = chosen | (take_cur[lane] ? cur_weights[lane][USED_W-1:0] : '0)
+                      | (take_prev[lane] ? prev_weights[lane] : '0);
     end
   end
 
@@ -241,8 +349,12 @@ module rxeq_bp_fetch #(
   // The error line starts with two zeros for err[-2] and err[-1].
   logic [143:0]      window;
   logic [109:0]      errors;
-  logic [USED_W-1:0] weights;
-  logic              weights_clk;
+  logic              record_valid;
+  logic              record_first;
+  logic              record_last;
+  logic [1:0]        loaded_lane;
+  logic [USED_W-1:0]      weights;
+  logic                   weights_clk;
 
   always_ff @(posedge cclk) begin
     if (load) begin
@@ -256,23 +368,23 @@ module rxeq_bp_fetch #(
 
   always_ff @(posedge cclk) begin
     if (rst) begin
-      view_valid <= 1'b0;
+      record_valid <= 1'b0;
     end else if (return_beat == 2'd3) begin
-      view_valid <= load && fresh;
+      record_valid <= load && fresh;
     end
   end
 
   always_ff @(posedge cclk) begin
     if (load) begin
-      view_lane <= record_lane;
-      view_first <= group_count[record_lane] == 4'd0;
-      view_last <= group_count[record_lane] == 4'd15;
+      loaded_lane <= record_lane;
+      record_first <= group_count[record_lane] == 4'd0;
+      record_last <= group_count[record_lane] == 4'd15;
     end
   end
 
   rxeq_icg u_weights_icg (
     .clk     (cclk),
-    .en      (load),
+    .en      (take),
     .test_en (test_en),
     .gclk    (weights_clk)
   );
@@ -281,9 +393,21 @@ module rxeq_bp_fetch #(
     weights <= chosen;
   end
 
-  assign view_phase = return_beat;
-  assign view_x = window[47:0];
-  assign view_err = errors[39:0];
+  // VIEW
+  // One register stage, which waits for the weights.
+  always_ff @(posedge cclk) begin
+    if (rst) begin
+      view_valid <= 1'b0;
+    end else begin
+      view_valid <= record_valid;
+    end
+    view_lane <= loaded_lane;
+    view_phase <= return_beat;
+    view_first <= record_first;
+    view_last <= record_last;
+    view_x <= window[47:0];
+    view_err <= errors[39:0];
+  end
 
   for (genvar h = 0; h < HIDDEN; h++) begin : g_weight
     for (genvar t = 0; t < 3; t++) begin : g_tap

@@ -48,8 +48,6 @@ module rxeq_train #(
   logic [3:0][ACC_W-1:0]    acc_value;
   logic [3:0]               acc_fold;
   logic [3:0]               fold_done;
-  logic [3:0][3:0]          prev_set;
-  logic [3:0][NPARAM*8-1:0] prev_weights;
 
   rxeq_bp #(.HIDDEN(HIDDEN), .ACC_W(ACC_W)) u_bp (
     .cclk         (cclk),
@@ -62,10 +60,11 @@ module rxeq_train #(
     .rd_data      (rd_data),
     .train_enable (train_enable),
     .upd_groups   (upd_groups),
-    .cur_set      (cur_set),
-    .prev_set     (prev_set),
+    .wt_valid     (wt_valid),
+    .wt_data      (wt_data),
+    .wt_commit    (wt_commit),
+    .wt_set       (wt_set),
     .cur_weights  (cur_weights),
-    .prev_weights (prev_weights),
     .acc_valid    (acc_valid),
     .acc_param    (acc_param),
     .acc_value    (acc_value),
@@ -76,6 +75,13 @@ module rxeq_train #(
 
   // LANES
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // Each lane's units take the reset through a register placed with them.
+    logic lane_rst;
+
+    always_ff @(posedge cclk) begin
+      lane_rst <= rst;
+    end
+
     // Band crossing between the engine and the lane's bank, one register each way.
     logic             acc_valid_q;
     logic             acc_fold_q;
@@ -90,7 +96,7 @@ module rxeq_train #(
     logic [63:15]     master_value;
 
     always_ff @(posedge cclk) begin
-      if (rst) begin
+      if (lane_rst) begin
         acc_valid_q <= 1'b0;
         acc_fold_q <= 1'b0;
         fold_done[lane] <= 1'b0;
@@ -105,7 +111,7 @@ module rxeq_train #(
 
     rxeq_wbank #(.NPARAM(NPARAM), .ACC_W(ACC_W), .DEFAULTS(DEFAULTS)) u_wbank (
       .cclk         (cclk),
-      .rst          (rst),
+      .rst          (lane_rst),
       .test_en      (test_en),
       .ready        (bank_ready_lane),
       .acc_valid    (acc_valid_q),
@@ -121,8 +127,7 @@ module rxeq_train #(
 
     rxeq_wupd #(.NPARAM(NPARAM), .DEFAULTS(DEFAULTS)) u_wupd (
       .cclk         (cclk),
-      .rst          (rst),
-      .test_en      (test_en),
+      .rst          (lane_rst),
       .bank_ready   (bank_ready_lane),
       .fold_request (acc_valid_q && acc_fold_q),
       .fold_valid   (fold_valid),
@@ -137,9 +142,6 @@ module rxeq_train #(
       .wt_commit    (wt_commit[lane]),
       .wt_set       (wt_set[lane]),
       .cur_set      (cur_set[lane]),
-      .prev_set     (prev_set[lane]),
-      .cur_weights  (cur_weights[lane]),
-      .prev_weights (prev_weights[lane]),
       .update_count (update_count[lane])
     );
   end

@@ -56,27 +56,37 @@ module rxeq_wbank #(
   logic [5:0]  s1_addr, s2_addr, s3_addr, s4_addr, s5_addr;
   logic [63:0] s3_operand;
   logic [31:0] s4_operand_hi;
-  logic [4:1]  s2_forward, s3_forward, s4_forward;
-  logic [63:0] s3_rdata;
-  logic [31:0] s4_rdata_hi;
+  logic [4:1]  s2_forward;
+  logic [4:1]  s3_forward;
+  logic        s4_forward;
+  logic [31:0] s3_base_lo;
+  logic [31:0] s3_rdata_hi;
+  logic [31:0] s4_base_hi;
   logic [31:0] s4_lo, s5_lo;
   logic        s4_carry;
   logic [31:0] s5_hi;
   logic [31:0] s4_old_lo;
   logic [63:0] s5_old;
-  logic [31:0] w6_lo, w7_lo;
-  logic [31:0] w6_hi, w7_hi, w8_hi;
+  logic [31:0] w6_lo;
+  logic [31:0] w6_hi, w7_hi;
 
   // ISSUE
   // A fold's master update re-enters stage 1 five cycles after the fold, in a slot that
   // the fold spacing leaves free. Its operand is formed in stage 2 from the folded value,
   // which stays in stage 5 until the next fold reaches it four cycles later.
   logic        inject;
+  logic [5:0]  fold_shift;
   logic [63:0] fold_shifted;
   logic [63:0] rdata;
 
+  // The step comes from the central registers, so it is taken into a register here
+  // before it reaches the shifter.
+  always_ff @(posedge cclk) begin
+    fold_shift <= step_shift;
+  end
+
   assign inject = s5_valid && s5_fold;
-  assign fold_shifted = signed'(s5_old) >>> step_shift;
+  assign fold_shifted = signed'(s5_old) >>> fold_shift;
 
   always_ff @(posedge cclk) begin
     if (rst) begin
@@ -117,37 +127,52 @@ module rxeq_wbank #(
     s2_forward[4] <= hit[4] && !hit[3] && !hit[2] && !hit[1];
   end
 
+  // OLD VALUE
+  // Older results that are already registered are chosen one stage ahead of their
+  // adder, so that each adder loop holds a single two-way choice. The low half of the
+  // operation two to four places ahead is taken in stage 2, the high half of the one
+  // two to four places ahead in stage 3.
+  logic [31:0] base_lo;
+  logic [31:0] base_hi;
+
+  always_comb begin
+    base_lo = rdata[31:0];
+    if (s2_forward[2]) base_lo = s4_lo;
+    if (s2_forward[3]) base_lo = s5_lo;
+    if (s2_forward[4]) base_lo = w6_lo;
+  end
+
   always_ff @(posedge cclk) begin
     s3_fold <= s2_fold;
     s3_sub <= s2_sub;
     s3_addr <= s2_addr;
     s3_operand <= s2_sub ? ~fold_shifted : 64'(signed'(acc_value));
     s3_forward <= s2_forward;
-    s3_rdata <= rdata;
+    s3_base_lo <= base_lo;
+    s3_rdata_hi <= rdata[63:32];
   end
 
   // LOW HALF
-  // The youngest older operation on the same word supplies the old value.
   logic [31:0] source_lo;
   logic [32:0] sum_lo;
 
-  always_comb begin
-    source_lo = s3_rdata[31:0];
-    if (s3_forward[1]) source_lo = s4_lo;
-    if (s3_forward[2]) source_lo = s5_lo;
-    if (s3_forward[3]) source_lo = w6_lo;
-    if (s3_forward[4]) source_lo = w7_lo;
-  end
-
+  assign source_lo = s3_forward[1] ? s4_lo : s3_base_lo;
   assign sum_lo = {1'b0, source_lo} + {1'b0, s3_operand[31:0]} + {32'd0, s3_sub};
+
+  always_comb begin
+    base_hi = s3_rdata_hi;
+    if (s3_forward[2]) base_hi = s5_hi;
+    if (s3_forward[3]) base_hi = w6_hi;
+    if (s3_forward[4]) base_hi = w7_hi;
+  end
 
   always_ff @(posedge cclk) begin
     s4_fold <= s3_fold;
     s4_sub <= s3_sub;
     s4_addr <= s3_addr;
     s4_operand_hi <= s3_operand[63:32];
-    s4_forward <= s3_forward;
-    s4_rdata_hi <= s3_rdata[63:32];
+    s4_forward <= s3_forward[1];
+    s4_base_hi <= base_hi;
     s4_lo <= s3_fold ? 32'd0 : sum_lo[31:0];
     s4_carry <= sum_lo[32];
     s4_old_lo <= source_lo;
@@ -157,14 +182,7 @@ module rxeq_wbank #(
   logic [31:0] source_hi;
   logic [31:0] sum_hi;
 
-  always_comb begin
-    source_hi = s4_rdata_hi;
-    if (s4_forward[1]) source_hi = s5_hi;
-    if (s4_forward[2]) source_hi = w6_hi;
-    if (s4_forward[3]) source_hi = w7_hi;
-    if (s4_forward[4]) source_hi = w8_hi;
-  end
-
+  assign source_hi = s4_forward ? s5_hi : s4_base_hi;
   assign sum_hi = source_hi + s4_operand_hi + {31'd0, s4_carry};
 
   always_ff @(posedge cclk) begin
@@ -192,9 +210,7 @@ module rxeq_wbank #(
   always_ff @(posedge cclk) begin
     w6_lo <= s5_lo;
     w6_hi <= s5_hi;
-    w7_lo <= w6_lo;
     w7_hi <= w6_hi;
-    w8_hi <= w7_hi;
   end
 
   always_ff @(posedge cclk) begin

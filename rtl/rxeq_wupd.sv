@@ -1,11 +1,10 @@
-// Weight update of one lane: folds, new weights to the lane and the two kept weight sets.
+// Weight update of one lane: folds and the new weights to the lane and the engine.
 module rxeq_wupd #(
   parameter int                  NPARAM   = 15,
   parameter logic [NPARAM*8-1:0] DEFAULTS = '0
 ) (
   input  logic                   cclk,
   input  logic                   rst,
-  input  logic                   test_en,
   input  logic                   bank_ready,
   input  logic                   fold_request,   // last accumulate before a fold, at the bank port
   output logic                   fold_valid,
@@ -20,18 +19,13 @@ module rxeq_wupd #(
   output logic                   wt_commit,
   output logic [3:0]             wt_set,
   output logic [3:0]             cur_set,
-  output logic [3:0]             prev_set,
-  output logic [NPARAM*8-1:0]    cur_weights,
-  output logic [NPARAM*8-1:0]    prev_weights,
   output logic [7:0]             update_count
 );
 
   localparam logic [127:0] DEFAULT_TABLE = 128'(DEFAULTS);
 
   // START-UP
-  // The defaults go to the lane once the bank is filled, and are committed as set 0. The
-  // previous set is not loaded here: while both set numbers are equal the engine takes
-  // the current set.
+  // The defaults go to the lane once the bank is filled, and are committed as set 0.
   typedef enum logic [1:0] {
     WAIT_BANK,
     SEND_DEFAULTS,
@@ -88,32 +82,60 @@ module rxeq_wupd #(
   assign fold_valid = folding && fold_step[1:0] == 2'd0;
   assign fold_param = fold_step[5:2];
 
+  // MASTER RESULTS
+  // The bank's results are registered here first, so that the wire from the bank
+  // controller carries no logic.
+  logic         result_valid;
+  logic [3:0]   result_param;
+  logic [63:15] result_value;
+
+  always_ff @(posedge cclk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= master_valid;
+    end
+    result_param <= master_param;
+    result_value <= master_value;
+  end
+
   // NEW WEIGHTS
   logic       send;
   logic [7:0] weight;
-  logic       master_last;
+  logic       result_last;
   logic       commit_pending;
   logic       commit;
 
-  assign send = phase == SEND_DEFAULTS || master_valid;
-  assign master_last = master_valid && master_param == 4'(NPARAM - 1);
+  assign send = phase == SEND_DEFAULTS || result_valid;
+  assign result_last = result_valid && result_param == 4'(NPARAM - 1);
   assign commit = phase == COMMIT_DEFAULTS || commit_pending;
 
-  // Rounding to the nearest step adds half a step before the shift. The sum is one bit
-  // wider than the master, so that a master near the top of its range still gives 127.
-  logic [48:0] nearest;
+  // Rounding to the nearest step adds the bit below the step. Only a master just below
+  // 128 steps carries out of the weight, and it saturates to 127 either way.
+  logic [63:16] steps;
+  logic         round_up;
+  logic         fits;
 
-  assign nearest = 49'(({master_value[63], master_value} + 50'd1) >> 1);
+  assign steps = result_value[63:16];
+  assign round_up = result_value[15];
+  assign fits = steps[63:23] == {41{steps[63]}};
 
   always_comb begin
     if (phase == SEND_DEFAULTS) begin
       weight = DEFAULT_TABLE[send_param*8 +: 8];
-    end else if (nearest[48:7] == {42{nearest[48]}}) begin
-      weight = nearest[7:0];
+    end else if (!fits) begin
+      weight = {steps[63], {7{!steps[63]}}};
+    end else if (round_up && steps[23:16] != 8'h7F) begin
+      weight = steps[23:16] + 8'd1;
     end else begin
-      weight = {nearest[48], {7{!nearest[48]}}};
+      weight = steps[23:16];
     end
   end
+
+  // The status outputs are copies, so that their wires to the central registers stay
+  // out of the counting loops.
+  logic [3:0] set_number;
+  logic [7:0] updates;
 
   always_ff @(posedge cclk) begin
     if (rst) begin
@@ -121,66 +143,28 @@ module rxeq_wupd #(
       wt_commit <= 1'b0;
       commit_pending <= 1'b0;
       fold_done <= 1'b0;
+      set_number <= 4'd0;
+      updates <= 8'd0;
       cur_set <= 4'd0;
-      prev_set <= 4'd0;
       update_count <= 8'd0;
     end else begin
       wt_valid <= send;
       wt_commit <= commit;
-      commit_pending <= master_last;
+      commit_pending <= result_last;
       fold_done <= commit_pending;
       if (commit_pending) begin
-        cur_set <= cur_set + 4'd1;
-        prev_set <= cur_set;
-        update_count <= update_count + 8'd1;
+        set_number <= set_number + 4'd1;
+        updates <= updates + 8'd1;
       end
+      cur_set <= set_number;
+      update_count <= updates;
     end
   end
 
   always_ff @(posedge cclk) begin
-    wt_addr <= phase == SEND_DEFAULTS ? send_param : master_param;
+    wt_addr <= phase == SEND_DEFAULTS ? send_param : result_param;
     wt_data <= weight;
-    wt_set <= commit_pending ? cur_set + 4'd1 : cur_set;
-  end
-
-  // WEIGHT SETS
-  // New weights shift in from the top, so parameter 0 ends at the bottom.
-  logic [NPARAM*8-1:0] next_weights;
-  logic                next_clk;
-  logic                cur_clk;
-  logic                prev_clk;
-
-  rxeq_icg u_next_icg (
-    .clk     (cclk),
-    .en      (send),
-    .test_en (test_en),
-    .gclk    (next_clk)
-  );
-
-  rxeq_icg u_cur_icg (
-    .clk     (cclk),
-    .en      (commit),
-    .test_en (test_en),
-    .gclk    (cur_clk)
-  );
-
-  rxeq_icg u_prev_icg (
-    .clk     (cclk),
-    .en      (commit_pending),
-    .test_en (test_en),
-    .gclk    (prev_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    next_weights <= {weight, next_weights[NPARAM*8-1:8]};
-  end
-
-  always_ff @(posedge cur_clk) begin
-    cur_weights <= next_weights;
-  end
-
-  always_ff @(posedge prev_clk) begin
-    prev_weights <= cur_weights;
+    wt_set <= commit_pending ? set_number + 4'd1 : set_number;
   end
 
 endmodule
