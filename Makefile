@@ -139,3 +139,23 @@ clean-top:
 	rm -rf $(top_DIR)
 
 FORCE:
+
+# README PICTURES
+# Reduced copies of the placed layouts, drawn by the flow's picture stage.
+doc/images/rxeq_top.png: $(BUILD)/rxeq_top/6_place.png
+	@mkdir -p doc/images
+	convert $< -resize 800x $@
+
+doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/6_place.png
+	@mkdir -p doc/images
+	convert $< -resize 240x $@
+
+.PHONY: pictures ci
+pictures: doc/images/rxeq_top.png doc/images/rxeq_lane.png
+
+# CHECKS
+# The landing checks: specification and model tests, the bench with its
+# mutants, the ppm simulation, the flow at full size, early sign-off and the
+# floorplan check at every level.
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one flow run at full size that decided something. Slack is the
+slow corner (SS, 0.63 V) at placement with ideal clocks, 5% derates and the
+specification's uncertainty, against ``cclk`` at 711.111 ps. No run has a
+clock tree, hold repair or routing yet, so the hold, overflow and DRC columns
+hold only what the trial global route of the report stage measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells at synthesis
+     - utilization
+     - record
+   * - L1
+     - ``rxeq_lane``
+     - placement
+     - +14.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 56,242
+     - 73.2%
+     - :doc:`lane_first_synthesis`
+   * - L2
+     - ``rxeq_lane``
+     - placement
+     - -126.3
+     - -40,236
+     - not run
+     - 0
+     - not run
+     - 61,125
+     - 73.2%
+     - :doc:`lane_carry_save`
+   * - L3
+     - ``rxeq_lane``
+     - placement
+     - -32.2
+     - -616
+     - not run
+     - 0
+     - not run
+     - 56,255
+     - 72.1%
+     - :doc:`lane_carry_save`
+   * - T1
+     - ``rxeq_top``
+     - placement failed
+     -
+     -
+     - not run
+     - not run
+     - not run
+     - 65,166
+     - 103.9% of the band
+     - :doc:`top_band`
+   * - T2
+     - ``rxeq_top``
+     - placement
+     - -829.4
+     - -140,146
+     - not run
+     - not run
+     - not run
+     - 65,166
+     - 67.5% of the band
+     - :doc:`top_band`
+   * - T3
+     - ``rxeq_top``
+     - placement
+     - -35.3
+     - -98
+     - not run
+     - 0
+     - not run
+     - 70,753
+     - 74.6% of the band
+     - :doc:`top_placement`
+   * - T4
+     - ``rxeq_top``
+     - placement
+     - -13.7
+     - -112
+     - not run
+     - 0
+     - not run
+     - 73,492
+     - see the record
+     - :doc:`top_placement`
+
+Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
+and taps (and at the top the SRAMs) over the core, or over the band for the
+top, as the plan defines it.
