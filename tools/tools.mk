@@ -52,3 +52,18 @@ define picture
 	    $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/picture.tcl > $3.log 2>&1 \
 	    || { tail -20 $3.log; exit 1; }
 endef
+
+# $(call view-stage,LEVEL,CORNER,LIBS): the level's timing view at one corner,
+# in a session of its own so that no other corner's delays leak into it
+define view-stage
+	@echo "$2 view of $($1_DESIGN)"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	    SLOW_LIBS="$3" VIEW_CORNER=$2 \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_SDC) \
+	    INPUT=$(BUILD)/$($1_DESIGN)/6_place.odb RESULT=$(BUILD)/$($1_DESIGN)/6_place.$2_view \
+	    VIEW_DIR=$(BUILD)/$($1_DESIGN) \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/view.tcl \
+	    > $(BUILD)/$($1_DESIGN)/6_place.$2_view.log 2>&1 \
+	    || { tail -30 $(BUILD)/$($1_DESIGN)/6_place.$2_view.log; exit 1; }
+endef
