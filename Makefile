@@ -9,6 +9,10 @@ VT := LVT RVT SLVT
 LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
 SLOW_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
     $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+FAST_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
+    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*)))
+TYPICAL_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
+    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -103,6 +107,12 @@ $$($1_DIR)/6_place.abstract.stamp: $$($1_DIR)/6_place.odb FORCE
 $$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_slow.lib &: $$($1_DIR)/6_place.abstract.stamp
 	$$(call layout-stage,$1,abstract,$$($1_DIR)/6_place,$$($1_DIR)/6_place.abstract)
 
+$$($1_DIR)/$($1_DESIGN)_fast.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
+	$$(call view-stage,$1,fast,$(FAST_LIBS) $$($1_FAST_EXTRA_LIBS))
+
+$$($1_DIR)/$($1_DESIGN)_typical.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
+	$$(call view-stage,$1,typical,$(TYPICAL_LIBS) $$($1_TYPICAL_EXTRA_LIBS))
+
 $$($1_DIR)/6_place.picture.stamp: $$($1_DIR)/6_place.def FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< flow/picture.tcl
 
@@ -118,7 +128,7 @@ $1-scan: $$($1_DIR)/5_scan.odb
 $1-place: $$($1_DIR)/6_place.odb
 $1-report: $$($1_DIR)/6_place.timing.rpt
 $1-picture: $$($1_DIR)/6_place.png
-$1-abstract: $$($1_DIR)/$($1_DESIGN).lef
+$1-abstract: $$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_fast.lib $$($1_DIR)/$($1_DESIGN)_typical.lib
 $1-all: $1-place $1-report $1-picture
 $1-outline: $$($1_DIR)/5_scan.odb
 	$(PYTHON) flow/scripts/outline.py $$($1_DIR)/5_scan.cells.json \

@@ -48,7 +48,7 @@ check ppm bash tests/ppm/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
 
 # FLOW AT FULL SIZE
-check flow-lane make lane-all THREADS="$THREADS"
+check flow-lane make lane-all lane-abstract THREADS="$THREADS"
 check early-lane signoff_ok signoff/rxeq_lane.toml --early build/rxeq_lane/6_place.def --out build/ci-lane-early
 check floorplan-lane python3 scripts/check_floorplan.py rxeq_lane build/rxeq_lane/6_place.def
 check flow-top make top-all THREADS="$THREADS"

@@ -24,7 +24,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "rxeq_lane"
 lef = "build/rxeq_lane/rxeq_lane.lef"
-lib = { slow = "build/rxeq_lane/rxeq_lane_slow.lib", fast = "build/rxeq_lane/rxeq_lane_fast.lib" }
+lib = { slow = "build/rxeq_lane/rxeq_lane_slow.lib", typical = "build/rxeq_lane/rxeq_lane_typical.lib", fast = "build/rxeq_lane/rxeq_lane_fast.lib" }
 
 # Shift keeps the func port budgets
 [[timing.port]]
