@@ -45,6 +45,7 @@ check vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat
 bench_job=$!
 
 check ppm bash tests/ppm/run.sh
+check wbank bash tests/wbank/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
 
 # FLOW AT FULL SIZE
