@@ -32,7 +32,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - ``test=workload`` (no dropped record, bank drain within the fill time),
        ``test=train``, and a bank controller test with accumulates every cycle
        on one word
-     - planned
+     - passed (``test=workload``, ``test=train``, ``tests/wbank``)
    * - R2
      - Lanes at +200 and -200 ppm drift apart by a word every 2,650 cycles.
        The leading lane's latency passes the bound within the simulation, and
@@ -43,7 +43,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        in the test condition.
      - ``tests/ppm`` at a common offset of -200, 0 and +200 ppm with wander
        and skew a lane, and at distinct static offsets
-     - planned
+     - passed (``tests/ppm``)
    * - R3
      - A reset pulse on one lane stops the pops. The other lanes keep about 24
        extra words for good, and a longer outage overflows them and slips
@@ -54,7 +54,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        S1).
      - ``test=reset_r`` (each lane alone in traffic, alignment and latency
        after recovery), ``test=overflow``
-     - planned
+     - passed
    * - R4
      - A short ``rrst_n`` pulse clears the write pointer after the read side
        has left reset. The read side sees a wrapped pointer difference and
@@ -64,7 +64,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        stays held until its copy of the other pointer has read zero. Minimum
        reset lengths are given for each clock, shift included.
      - ``test=reset_min``, ``test=reset_r``, ``test=reset_c``
-     - planned
+     - passed
    * - R5
      - The top adds at least 2 cycles and up to 2 more of waiting. A
        partition that uses all 16 cycles misses the bound at the port. A
@@ -73,7 +73,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The partition takes at most 12 cycles and the top 4, checked at the top
        port. ``dsk_delay`` runs from 0 to 32 over 33 entries.
      - ``test=skew`` (latency at deskew 0 and 32), ``test=workload``
-     - planned
+     - passed, 15 cycles at most against a bound of 18 measured from the write edge
    * - R6
      - A commit that switches both layers in one cycle computes the words
        between the layers with old layer-1 and new layer-2 weights.
@@ -81,7 +81,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The commit travels with the first word of the new set, and each layer
        switches when that word reaches it.
      - ``test=model`` (every decision and error word across commits)
-     - planned
+     - passed
    * - R7
      - A record can wait about 2,100 cycles. A commit in that time pairs its
        old errors with new activations, and which records are hit depends on
@@ -92,7 +92,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        interval is at least 12 groups.
      - ``test=train`` (gradients and weights against the model over several
        update intervals)
-     - planned
+     - passed; the second update is matched over candidate switch points
    * - R8
      - A 3-bit control crossing bit by bit from 011 to 100 can show any code
        for a cycle. A ring reset alone returns running ``cclk`` controls to
@@ -101,7 +101,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - Controls cross as one held bus through a four-phase handshake, and the
        ``cclk`` copy resets with ``crst_n`` only.
      - ``test=ring`` (writes in traffic), ``test=reset_rg``
-     - planned
+     - passed
    * - R9
      - Counted bottom-up the top is about 45,000 cells, not 32,000, and with
        the macros it fills a band of 50 um.
@@ -109,7 +109,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The band grows and first synthesis sets the outline. The merge FIFOs
        stay small (8 words, 24 after S2, which the plan's outline includes).
      - first synthesis cell count of the top, placed top utilization
-     - planned
+     - measured: 73,492 cells at the top, band 71.2% at placement
    * - R10
      - Twelve macros with their pin channels need about 200 um of band.
        Centred, they cover the band over lanes 1 and 2 and leave slivers for
@@ -120,7 +120,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        through pipeline registers.
      - placed top picture and congestion, distance of each lane's logic to
        its partition pins
-     - planned
+     - passed at placement (runs T3, T4)
    * - R11
      - A weight bit drives 132 gate inputs in layer 1 and 160 in layer 2. A
        buffer tree for that load takes a large part of the cycle.
@@ -129,7 +129,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        placed beside their multipliers.
      - placed slow-corner timing of the partition, worst paths from weight
        registers
-     - planned
+     - passed at placement, -33.6 ps (run L3)
    * - R12
      - ASAP7 has no flop with a synchronous reset. Resetting all flops puts a
        gate in front of each D, about 13% of a partition's cells.
@@ -137,7 +137,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - Only control state resets. Datapath and storage registers are
        qualified by valid bits.
      - four-state simulation (no control output unknown after reset)
-     - planned
+     - planned: the four-state run of the whole top is not written
    * - S1
      - The merge FIFOs start in one common cycle, but the lanes' words of one
        transmit time arrive up to a few cycles apart. A lane whose word came
@@ -148,7 +148,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        checks that all four words are the marker. A failed check restarts the
        merge.
      - ``test=skew`` (distinct skews, word-aligned output), ``tests/ppm``
-     - planned
+     - passed
    * - S2
      - At distinct static offsets the leading lane gains a word every 2,650
        cycles, about 15 in 40,000. An 8-word FIFO overflows within the ppm
@@ -159,7 +159,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        bound.
      - ``tests/ppm`` at distinct static offsets (no buffer overflow, no merge
        restart, latency within the bound with the wait as deskew)
-     - planned
+     - passed
    * - S3
      - A lane skewed by a number of symbols that is not a multiple of 20 has
        its marker across two words. A whole-word deskew cannot align it, and a
@@ -168,7 +168,7 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The detector tests all 20 offsets, and the partition's symbol shifter
        (``dsk_shift``, 0 to 19) corrects the rest before the deskew line.
      - ``test=skew`` with skews that are not multiples of 20 symbols
-     - planned
+     - passed
    * - S4
      - After a lane outage, records captured before it can reach the engine
        when their weight set is no longer held at the top. Recomputed with
@@ -178,4 +178,4 @@ whether the covering test or run has passed, and it is updated from the runs.
        nor its previous one and counts it in ``STALE_N``.
      - ``test=train`` with a lane outage during training (``STALE_N`` and
        weights against the model)
-     - planned
+     - open: the ports cannot produce a stale record with UPD_GROUPS of 12 or more, so the bench only checks STALE_N = 0
