@@ -39,7 +39,7 @@ check vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat
 # BENCH, in the background while the flow runs
 (
     signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants --out build/ci-top-function \
-        > "$LOGS/function-top.log" 2>&1
+        > "$LOGS/function-top.run.log" 2>&1
     echo $? > "$LOGS/function-top.rc"
 ) &
 bench_job=$!
@@ -59,7 +59,7 @@ check floorplan-check-fails-lane python3 scripts/check_floorplan.py --self-test 
 check floorplan-check-fails-top python3 scripts/check_floorplan.py --self-test rxeq_top build/rxeq_top/6_place.def
 
 wait "$bench_job"
-check function-top bash -c "cat $LOGS/function-top.log; test \"\$(cat $LOGS/function-top.rc)\" = 0 && tail -n 1 $LOGS/function-top.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+check function-top bash -c "cat $LOGS/function-top.run.log; test \"\$(cat $LOGS/function-top.rc)\" = 0 && tail -n 1 $LOGS/function-top.run.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 
 echo
 for name in "${failures[@]}"; do
