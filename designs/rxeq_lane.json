@@ -95,6 +95,7 @@
       "+test=skew",
       "+test=ring",
       "+test=train",
+      "+test=train +step_shift=2 +updates=4",
       "+test=overflow",
       "+test=model"
     ]

@@ -98,6 +98,7 @@ module rxeq_tb;
   real   wander_angle [4];
   real   rclk_start_ps [4];
   bit    rclk_stall [4];
+  bit    cclk_stall;
   bit    clocks_on;
   int    skew [4];                          // samples by which each lane's stream is late
   int    cycle;                             // rising cclk edges so far
@@ -125,6 +126,9 @@ module rxeq_tb;
     forever begin
       #(cclk_ps / 2.0);
       cclk = ~cclk;
+      while (cclk_stall && !cclk) begin
+        #(100.0);
+      end
     end
   end
 
@@ -170,10 +174,31 @@ module rxeq_tb;
   int  word_count [4];                      // rclk words driven so far
   real word_edge [4][EDGE_SLOTS];           // time of the edge that drove word j
 
+  // Hidden markers are replaced by data from half a period later, so the
+  // detector sees a miss at its expected place. Only the driven stream
+  // changes, so runs that hide markers keep the merge off. The pattern of
+  // periods 0, 1 and 3 in five never misses three in a row and never has two
+  // markers in a row.
+  bit hide_on;
+  bit hide_three;                           // hide every marker, not two in three
+  int hide_from;                            // first marker period with a hidden marker
+
+  function automatic bit marker_hidden(int u);
+    int period;
+    period = fdiv(u, 2560);
+    return hide_on && fmod(u, 2560) < 20 && period >= hide_from
+           && (hide_three || (period - hide_from) % 5 inside {0, 1, 3});
+  endfunction
+
   function automatic logic [239:0] stream_word(int n, int j);
     logic [239:0] word;
     for (int i = 0; i < 40; i++) begin
-      word[6*i +: 6] = samples[n][fmod(40 * j + i - skew[n], PERIOD_SAMPLES)];
+      int u;
+      u = 40 * j + i - skew[n];
+      if (marker_hidden(u)) begin
+        u = u + 1280;
+      end
+      word[6*i +: 6] = samples[n][fmod(u, PERIOD_SAMPLES)];
     end
     return word;
   endfunction
@@ -1474,6 +1499,17 @@ module rxeq_tb;
     $display("bench: skews 5, 645, 233, 418 samples give latency %0d to %0d", latency_min, latency_max);
     expect_buffers_clean("skew set 1");
 
+    // RESTART realigns with lane 0's old delay of 32 still loaded
+    restart_allowed = 1'b1;
+    ring_write(NODE_TOP, REG_RESTART, 1);
+    wait_aligned(2, 6000);
+    restart_allowed = 1'b0;
+    run(800);
+    if (alignments != 2) begin
+      fail($sformatf("%0d merge starts after one RESTART, expected 2", alignments));
+    end
+    $display("bench: realigned after RESTART with lane 0 leading, latency %0d to %0d", latency_min, latency_max);
+
     // random symbol offsets, word skews within 32
     lead = 99;
     while (lead > 32) begin
@@ -1494,7 +1530,7 @@ module rxeq_tb;
     latency_max = 0;
     latency_min = OPEN;
     restart_with_skews(s[0], s[1], s[2], s[3]);
-    wait_aligned(2, 6000);
+    wait_aligned(3, 6000);
     restart_allowed = 1'b0;
     run(800);
     $display("bench: skews %0d, %0d, %0d, %0d samples (lead %0d) give latency %0d to %0d", s[0], s[1], s[2],
@@ -1508,7 +1544,7 @@ module rxeq_tb;
     // a lead of 40 words fails every attempt
     restart_with_skews(0, 800, 100, 300);
     run(2500);
-    if (alignments != 2) begin
+    if (alignments != 3) begin
       fail("the merge started with a lead of 40 words");
     end
     settle_status();
@@ -1598,6 +1634,24 @@ module rxeq_tb;
     ring_write(1, REG_ID, 16'h0000);
     ring_write(1, REG_OVERFLOWS, 16'h0055);
     ring_write(1, 8'h0C, 16'hFFFF);
+
+    // every other lane address, with bit 0 clear, leaves the lane's CTRL alone
+    begin
+      ring_req_t writes [$];
+      ring_req_t reads [$];
+      int        want [$];
+      int        lane_addr [9];
+      lane_addr = '{8'h00, 8'h02, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h40, 8'hFF};
+      for (int n = 0; n < 4; n++) begin
+        foreach (lane_addr[x]) begin
+          writes.push_back('{1'b1, n, lane_addr[x], 16'hFFFE});
+        end
+        reads.push_back('{1'b0, n, REG_LANE_CTRL, 0});
+        want.push_back(1);
+      end
+      ring_run(writes, values);
+      expect_regs(reads, want, "lane CTRL after writes to its other addresses");
+    end
     expect_reg(NODE_TOP, REG_ID, 16'h5245, "top ID after a write");
     expect_reg(NODE_TOP, 8'h05, 0, "unused top address after a write");
     expect_reg(NODE_TOP, REG_WEIGHT + 1, weight_reg(default_weights(), 1), "WEIGHT_0_1 after a write");
@@ -1681,6 +1735,7 @@ module rxeq_tb;
 
   // TEST: TRAINING
   int train_step_shift;
+  int train_updates;                        // updates to wait for on every lane
 
   task automatic test_train();
     all_resets_low();
@@ -1704,14 +1759,14 @@ module rxeq_tb;
     begin
       int waited;
       waited = 0;
-      while (waited < 12000 && (updates_seen[0] < 2 || updates_seen[1] < 2 || updates_seen[2] < 2
-             || updates_seen[3] < 2)) begin
+      while (waited < 6000 * train_updates && (updates_seen[0] < train_updates || updates_seen[1] < train_updates
+             || updates_seen[2] < train_updates || updates_seen[3] < train_updates)) begin
         run(100);
         waited += 100;
       end
     end
     for (int n = 0; n < 4; n++) begin
-      if (updates_seen[n] < 2) begin
+      if (updates_seen[n] < train_updates) begin
         fail($sformatf("lane %0d made %0d weight updates", n, updates_seen[n]));
       end
       if (!predict_done[n] || !second_done[n]) begin
@@ -1751,6 +1806,64 @@ module rxeq_tb;
     end
     expect_buffers_clean("after a merge overflow");
     expect_running("after a merge overflow");
+
+    // cclk stopped for 12 rclk periods overfills every elastic buffer
+    restart_allowed = 1'b1;
+    @(negedge cclk);
+    cclk_stall = 1'b1;
+    #(12.0 * rclk_ps);
+    cclk_stall = 1'b0;
+    wait_aligned(3, 6000);
+    restart_allowed = 1'b0;
+    settle_status();
+    begin
+      ring_req_t reqs [$];
+      int        values [$];
+      for (int n = 0; n < 4; n++) begin
+        reqs.push_back('{1'b0, n, REG_OVERFLOWS, 0});
+        reqs.push_back('{1'b0, n, REG_UNDERFLOWS, 0});
+      end
+      ring_run(reqs, values);
+      for (int n = 0; n < 4; n++) begin
+        $display("bench: lane %0d counts %0d overflows and %0d underflows after cclk stopped", n, values[2*n],
+                 values[2*n+1]);
+        if (values[2*n] < 1 || values[2*n+1] < 1) begin
+          fail($sformatf("lane %0d counts %0d overflows and %0d underflows after cclk stopped for 12 rclk periods",
+                         n, values[2*n], values[2*n+1]));
+        end
+      end
+    end
+
+    // lock kept through markers missing three times in every five periods
+    lock_through_misses();
+  endtask
+
+  task automatic lock_through_misses();
+    int value;
+    quiet_ring();
+    restart_allowed = 1'b1;
+    ring_write(NODE_TOP, REG_CTRL, 16'h0002);
+    settle_status();
+    expect_reg(NODE_TOP, REG_ALIGN_STATUS, 16'h000F, "lanes locked with alignment disabled");
+    hide_from = fdiv(40 * word_count[0], 2560) + 2;
+    hide_on = 1'b1;
+    run(12 * 136);
+    settle_status();
+    expect_reg(NODE_TOP, REG_ALIGN_STATUS, 16'h000F, "lanes locked after markers missing up to twice in a row");
+
+    // three misses in a row unlock every lane
+    hide_on = 1'b0;
+    hide_from = fdiv(40 * word_count[0], 2560) + 2;
+    hide_three = 1'b1;
+    hide_on = 1'b1;
+    run(7 * 136);
+    settle_status();
+    ring_read(NODE_TOP, REG_ALIGN_STATUS, value);
+    if ((value & 16'hF) != 0) begin
+      fail($sformatf("ALIGN_STATUS reads %h after three markers missing in a row", value));
+    end
+    hide_on = 1'b0;
+    hide_three = 1'b0;
   endtask
 
   // TEST: MODEL AGAINST GOLDEN FILES
@@ -2068,6 +2181,9 @@ module rxeq_tb;
     end
     if (!$value$plusargs("step_shift=%d", train_step_shift)) begin
       train_step_shift = 5;
+    end
+    if (!$value$plusargs("updates=%d", train_updates)) begin
+      train_updates = 2;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       cclk_ps = period_ns * 1000.0;
