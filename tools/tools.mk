@@ -30,14 +30,16 @@ define synthesize
 	@grep -E '\[(FLOW-04[0-6]|PROOF-001)\]' $(BUILD)/$($1_DESIGN)/1_synth.log || true
 endef
 
-# $(call layout-stage,LEVEL,SCRIPT,INPUT,RESULT): one stage from INPUT.odb
-# (empty: the netlist) to RESULT.odb and RESULT.def
+# $(call layout-stage,LEVEL,SCRIPT,INPUT,RESULT[,both]): one stage from
+# INPUT.odb (empty: the netlist) to RESULT.odb and RESULT.def, at the slow
+# corner or, given both, at the slow and the fast corner
 define layout-stage
 	@echo "$2 of $($1_DESIGN): $4"
 	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
+	    FAST_LIBS="$(if $5,$(FAST_LIBS) $($1_FAST_EXTRA_LIBS))" \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
-	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_SDC) \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_FLOW_SDC) \
 	    INPUT=$(if $3,$3.odb) RESULT=$4 VIEW_DIR=$(BUILD)/$($1_DESIGN) \
 	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/$2.tcl > $4.log 2>&1 \
 	    || { tail -30 $4.log; exit 1; }
@@ -60,10 +62,53 @@ define view-stage
 	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$3" VIEW_CORNER=$2 \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
-	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_SDC) \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_FLOW_SDC) \
 	    INPUT=$(BUILD)/$($1_DESIGN)/6_place.odb RESULT=$(BUILD)/$($1_DESIGN)/6_place.$2_view \
 	    VIEW_DIR=$(BUILD)/$($1_DESIGN) \
 	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/view.tcl \
 	    > $(BUILD)/$($1_DESIGN)/6_place.$2_view.log 2>&1 \
 	    || { tail -30 $(BUILD)/$($1_DESIGN)/6_place.$2_view.log; exit 1; }
+endef
+
+# $(call final-view,LEVEL,CORNER,LIBS): the routed level's timing view at one
+# corner, from its extracted parasitics, in a session of its own
+define final-view
+	@echo "$2 view of routed $($1_DESIGN)"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	    SLOW_LIBS="$3" VIEW_CORNER=$2 \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_FLOW_SDC) \
+	    INPUT=$(BUILD)/$($1_DESIGN)/9_final.odb SPEF=$(BUILD)/$($1_DESIGN)/9_final.spef \
+	    RESULT=$(BUILD)/$($1_DESIGN)/final/$2_view VIEW_DIR=$(BUILD)/$($1_DESIGN)/final \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/view.tcl \
+	    > $(BUILD)/$($1_DESIGN)/final/$2_view.log 2>&1 \
+	    || { tail -30 $(BUILD)/$($1_DESIGN)/final/$2_view.log; exit 1; }
+endef
+
+# $(call layout-gds,LEVEL,DEF,GDS,CELL_GDS): the layout as GDS with the cells'
+# and blocks' own layouts; the SRAM models have none
+define layout-gds
+	@echo "GDS of $($1_DESIGN): $3"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    INPUT=$(BUILD)/$($1_DESIGN)/9_final.odb CELL_GDS="$4" GDS=$3 \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit tools/gds.tcl > $3.log 2>&1 \
+	    || { tail -30 $3.log; exit 1; }
+endef
+
+# $(call mode-sdc,LEVEL,MODE,SDC): the mode's constraints as the routed level
+# reads them, with the port budgets resolved against its clock tree
+define mode-sdc
+	@echo "$2 constraints of routed $($1_DESIGN)"
+	@mkdir -p $(BUILD)/$($1_DESIGN)/final
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
+	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=constraints/$($1_DESIGN).$2.sdc \
+	    INPUT=$(BUILD)/$($1_DESIGN)/9_final.odb SPEF=$(BUILD)/$($1_DESIGN)/9_final.spef \
+	    RESULT=$(BUILD)/$($1_DESIGN)/final/$2_sdc MODE_SDC=$3 \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/mode_sdc.tcl \
+	    > $(BUILD)/$($1_DESIGN)/final/$2_sdc.log 2>&1 \
+	    || { tail -30 $(BUILD)/$($1_DESIGN)/final/$2_sdc.log; exit 1; }
 endef

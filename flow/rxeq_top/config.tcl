@@ -56,3 +56,18 @@ set place_scripts {flow/rxeq_top/place_groups.tcl}
 
 # REPORTS
 set report_scripts {flow/rxeq_top/report_units.tcl}
+
+# CLOCK TREE
+# Skew and slew aims of the tree, under the plan's limits of 120 ps of cclk
+# skew across the hierarchy and 60 ps of clock slew at the typical corner.
+set cts_max_skew 30
+set cts_max_slew 55
+set cts_cluster_size 24
+set cts_ndr half
+set cts_scripts {}
+set setup_margin 5
+set hold_margin 10
+
+# ROUTING
+set route_adjustment 0.3
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
