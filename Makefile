@@ -15,6 +15,7 @@ TYPICAL_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
     $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 include tools/tools.mk
 
@@ -26,6 +27,7 @@ design-files = $(if $(wildcard designs/$1.json),\
 lane_DESIGN := rxeq_lane
 lane_RTL := $(call design-files,rxeq_lane)
 lane_SDC ?= constraints/rxeq_lane.func.sdc
+lane_FLOW_SDC ?= constraints/rxeq_lane.flow.sdc
 lane_PARAMETERS := HIDDEN=2
 lane_BLACKBOXES :=
 lane_EXTRA_LEFS :=
@@ -34,6 +36,7 @@ lane_EXTRA_LIBS :=
 top_DESIGN := rxeq_top
 top_RTL := $(call design-files,rxeq_top)
 top_SDC ?= constraints/rxeq_top.func.sdc
+top_FLOW_SDC ?= constraints/rxeq_top.flow.sdc
 top_PARAMETERS := HIDDEN=2
 top_BLACKBOXES := rxeq_lane
 top_EXTRA_LEFS :=
@@ -48,7 +51,7 @@ STAGE_SCRIPTS := flow/setup.tcl
 define level-rules
 $1_DIR := $(BUILD)/$($1_DESIGN)
 $1_SETTINGS := flow/$($1_DESIGN)/config.tcl
-$1_CONSTRAINTS = $$($1_SDC) $$(wildcard constraints/$($1_DESIGN).tcl)
+$1_CONSTRAINTS = $$($1_SDC) $$($1_FLOW_SDC) $$(wildcard constraints/$($1_DESIGN).tcl)
 $1_VIEWS = $$($1_EXTRA_LEFS) $$($1_EXTRA_LIBS)
 
 $$($1_DIR)/1_synth.stamp: $$($1_VIEWS) FORCE
@@ -88,7 +91,7 @@ $$($1_DIR)/5_scan.odb $$($1_DIR)/5_scan.def &: $$($1_DIR)/5_scan.stamp
 
 $$($1_DIR)/6_place.stamp: $$($1_DIR)/5_scan.odb FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/place.tcl \
-	    --settings $$($1_SETTINGS) --sections COMMON PLACEMENT
+	    --settings $$($1_SETTINGS) --sections COMMON SCAN PLACEMENT
 
 $$($1_DIR)/6_place.odb $$($1_DIR)/6_place.def &: $$($1_DIR)/6_place.stamp
 	$$(call layout-stage,$1,place,$$($1_DIR)/5_scan,$$($1_DIR)/6_place)
@@ -104,8 +107,11 @@ $$($1_DIR)/6_place.abstract.stamp: $$($1_DIR)/6_place.odb FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/abstract.tcl \
 	    --settings $$($1_SETTINGS) --sections COMMON
 
-$$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_slow.lib &: $$($1_DIR)/6_place.abstract.stamp
+$$($1_DIR)/$($1_DESIGN).lef: $$($1_DIR)/6_place.abstract.stamp
 	$$(call layout-stage,$1,abstract,$$($1_DIR)/6_place,$$($1_DIR)/6_place.abstract)
+
+$$($1_DIR)/$($1_DESIGN)_slow.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
+	$$(call view-stage,$1,slow,$(SLOW_LIBS) $$($1_EXTRA_LIBS))
 
 $$($1_DIR)/$($1_DESIGN)_fast.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
 	$$(call view-stage,$1,fast,$(FAST_LIBS) $$($1_FAST_EXTRA_LIBS))
@@ -113,13 +119,86 @@ $$($1_DIR)/$($1_DESIGN)_fast.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tc
 $$($1_DIR)/$($1_DESIGN)_typical.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
 	$$(call view-stage,$1,typical,$(TYPICAL_LIBS) $$($1_TYPICAL_EXTRA_LIBS))
 
+$$($1_DIR)/7_cts.stamp: $$($1_DIR)/6_place.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
+	    flow/cts.tcl --settings $$($1_SETTINGS) --sections COMMON "CLOCK TREE"
+
+$$($1_DIR)/7_cts.odb $$($1_DIR)/7_cts.def &: $$($1_DIR)/7_cts.stamp
+	$$(call layout-stage,$1,cts,$$($1_DIR)/6_place,$$($1_DIR)/7_cts,both)
+
+$$($1_DIR)/8_route.stamp: $$($1_DIR)/7_cts.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
+	    flow/route.tcl --settings $$($1_SETTINGS) --sections COMMON "CLOCK TREE" ROUTING
+
+$$($1_DIR)/8_route.odb $$($1_DIR)/8_route.def &: $$($1_DIR)/8_route.stamp
+	$$(call layout-stage,$1,route,$$($1_DIR)/7_cts,$$($1_DIR)/8_route,both)
+
+$$($1_DIR)/9_final.stamp: $$($1_DIR)/8_route.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
+	    flow/final.tcl --settings $$($1_SETTINGS) --sections COMMON
+
+$$($1_DIR)/9_final.odb $$($1_DIR)/9_final.def $$($1_DIR)/9_final.spef $$($1_DIR)/9_final.v &: $$($1_DIR)/9_final.stamp
+	$$(call layout-stage,$1,final,$$($1_DIR)/8_route,$$($1_DIR)/9_final,both)
+
+# HAND-OFF VIEWS
+# The routed level's views, each corner's timing view from a session of its own.
+$1_FINAL := $$($1_DIR)/final
+$1_HANDOFF := $$($1_FINAL)/$($1_DESIGN).gds $$($1_FINAL)/$($1_DESIGN).lef \
+    $$(foreach corner,slow typical fast,$$($1_FINAL)/$($1_DESIGN)_$$(corner).lib) \
+    $$($1_FINAL)/$($1_DESIGN).v $$($1_FINAL)/$($1_DESIGN).def $$($1_FINAL)/$($1_DESIGN).spef \
+    $$(foreach mode,func shift,$$($1_FINAL)/$($1_DESIGN).$$(mode).sdc)
+
+$$($1_FINAL)/views.stamp: $$($1_DIR)/9_final.odb FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$($1_DIR)/9_final.odb $$($1_DIR)/9_final.spef $$($1_CONSTRAINTS) \
+	    $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $$($1_TYPICAL_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/abstract.tcl flow/view.tcl
+
+$$($1_FINAL)/$($1_DESIGN).lef: export ABSTRACT_LEF = $$@
+$$($1_FINAL)/$($1_DESIGN).lef: $$($1_FINAL)/views.stamp
+	$$(call layout-stage,$1,abstract,$$($1_DIR)/9_final,$$($1_FINAL)/abstract)
+
+$$($1_FINAL)/$($1_DESIGN)_slow.lib: $$($1_FINAL)/views.stamp
+	$$(call final-view,$1,slow,$(SLOW_LIBS) $$($1_EXTRA_LIBS))
+
+$$($1_FINAL)/$($1_DESIGN)_typical.lib: $$($1_FINAL)/views.stamp
+	$$(call final-view,$1,typical,$(TYPICAL_LIBS) $$($1_TYPICAL_EXTRA_LIBS))
+
+$$($1_FINAL)/$($1_DESIGN)_fast.lib: $$($1_FINAL)/views.stamp
+	$$(call final-view,$1,fast,$(FAST_LIBS) $$($1_FAST_EXTRA_LIBS))
+
+$$($1_FINAL)/$($1_DESIGN).v $$($1_FINAL)/$($1_DESIGN).def $$($1_FINAL)/$($1_DESIGN).spef &: \
+    $$($1_DIR)/9_final.v $$($1_DIR)/9_final.def $$($1_DIR)/9_final.spef
+	@mkdir -p $$($1_FINAL)
+	cp $$($1_DIR)/9_final.v $$($1_FINAL)/$($1_DESIGN).v
+	cp $$($1_DIR)/9_final.def $$($1_FINAL)/$($1_DESIGN).def
+	cp $$($1_DIR)/9_final.spef $$($1_FINAL)/$($1_DESIGN).spef
+
+$$($1_FINAL)/$($1_DESIGN).%.sdc: constraints/$($1_DESIGN).%.sdc $$($1_CONSTRAINTS) $$($1_DIR)/9_final.odb flow/mode_sdc.tcl
+	$$(call mode-sdc,$1,$$*,$$@)
+
+$$($1_FINAL)/gds.stamp: $$($1_DIR)/9_final.odb FORCE
+	@mkdir -p $$($1_FINAL)
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$($1_DIR)/9_final.odb $$($1_GDS_FILES) tools/gds.tcl
+
+$$($1_FINAL)/$($1_DESIGN).gds: $$($1_FINAL)/gds.stamp
+	$$(call layout-gds,$1,$$($1_DIR)/9_final.def,$$@,$(CELL_GDS) $$($1_GDS_FILES))
+
 $$($1_DIR)/6_place.picture.stamp: $$($1_DIR)/6_place.def FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< flow/picture.tcl
 
 $$($1_DIR)/6_place.png: $$($1_DIR)/6_place.picture.stamp
 	$$(call picture,$1,$$($1_DIR)/6_place.def,$$@)
 
-.PHONY: $1-synth $1-floorplan $1-pins $1-pdn $1-scan $1-place $1-report $1-picture $1-abstract $1-outline $1-all
+.PHONY: $1-synth $1-floorplan $1-pins $1-pdn $1-scan $1-place $1-report $1-picture $1-abstract $1-outline $1-all \
+    $1-cts $1-route $1-final $1-handoff $1-script
+$1-cts: $$($1_DIR)/7_cts.odb
+$1-route: $$($1_DIR)/8_route.odb
+$1-final: $$($1_DIR)/9_final.odb
+$1-handoff: $$($1_HANDOFF)
+
+# A script of one's own on a stage's database, in the level's environment:
+# make top-script SCRIPT=path/name FROM=7_cts (SCRIPT without .tcl, from flow/)
+$1-script:
+	$$(call layout-stage,$1,$$(SCRIPT),$$($1_DIR)/$$(FROM),$$($1_DIR)/$$(FROM).$$(notdir $$(SCRIPT)),both)
 $1-synth: $$($1_DIR)/1_synth.v
 $1-floorplan: $$($1_DIR)/2_floorplan.odb
 $1-pins: $$($1_DIR)/3_pins.odb
@@ -128,7 +207,7 @@ $1-scan: $$($1_DIR)/5_scan.odb
 $1-place: $$($1_DIR)/6_place.odb
 $1-report: $$($1_DIR)/6_place.timing.rpt
 $1-picture: $$($1_DIR)/6_place.png
-$1-abstract: $$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_fast.lib $$($1_DIR)/$($1_DESIGN)_typical.lib
+$1-abstract: $$($1_DIR)/$($1_DESIGN).lef $$($1_DIR)/$($1_DESIGN)_slow.lib $$($1_DIR)/$($1_DESIGN)_fast.lib $$($1_DIR)/$($1_DESIGN)_typical.lib
 $1-all: $1-place $1-report $1-picture
 $1-outline: $$($1_DIR)/5_scan.odb
 	$(PYTHON) flow/scripts/outline.py $$($1_DIR)/5_scan.cells.json \
@@ -140,7 +219,7 @@ $(eval $(call level-rules,top))
 
 .DELETE_ON_ERROR:
 .PHONY: all clean-lane clean-top FORCE
-all: lane-all lane-abstract top-all
+all: lane-all lane-handoff top-all top-handoff
 
 clean-lane:
 	rm -rf $(lane_DIR)

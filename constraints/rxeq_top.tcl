@@ -16,8 +16,12 @@ set_clock_uncertainty -hold 8 [get_clocks rgclk]
 # MODE
 # scan_en and test_mode are 0 in func and 1 in shift, where every clock gate is
 # open and every reset synchronizer passes its port.
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]     ;# as scan_en, by mode
+# The layout's own constraints leave both free, so that repair sees the shift
+# paths as well.
+if {$test_value ne "free"} {
+    set_case_analysis $test_value [get_ports scan_en]
+    set_case_analysis $test_value [get_ports test_mode]     ;# as scan_en, by mode
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -8,6 +8,12 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SCAN CHAINS
+# Stitched by location once the cells have their first places.
+if {[info exists scan_stitch_script] && $scan_stitch_script ne ""} {
+    source $scan_stitch_script
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -5,8 +5,19 @@ set result $::env(RESULT)
 source flow/$level/config.tcl
 
 # LIBRARIES
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# Stages from the clock tree on repair the slow and the fast corner together.
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN

@@ -3,7 +3,8 @@ design = "designs/rxeq_top.json"
 
 [files]
 synth = "build/rxeq_top/1_synth.v"
-def = "build/rxeq_top/6_place.def"
+def = "build/rxeq_top/final/rxeq_top.def"
+gds = "build/rxeq_top/final/rxeq_top.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +24,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rxeq_lane"
-lef = "build/rxeq_lane/rxeq_lane.lef"
-lib = { slow = "build/rxeq_lane/rxeq_lane_slow.lib", typical = "build/rxeq_lane/rxeq_lane_typical.lib", fast = "build/rxeq_lane/rxeq_lane_fast.lib" }
+lef = "build/rxeq_lane/final/rxeq_lane.lef"
+gds = "build/rxeq_lane/final/rxeq_lane.gds"
+lib = { slow = "build/rxeq_lane/final/rxeq_lane_slow.lib", typical = "build/rxeq_lane/final/rxeq_lane_typical.lib", fast = "build/rxeq_lane/final/rxeq_lane_fast.lib" }
 
 # Shift keeps the func port budgets
 [[timing.port]]
@@ -46,3 +48,10 @@ input_ns = [0.0, 2.5]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# Scan chains are stitched in the layout, after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop but the synchronizers for a scan flop and stitches the chains by location; scan_en holds them in functional mode"
