@@ -112,3 +112,22 @@ define mode-sdc
 	    > $(BUILD)/$($1_DESIGN)/final/$2_sdc.log 2>&1 \
 	    || { tail -30 $(BUILD)/$($1_DESIGN)/final/$2_sdc.log; exit 1; }
 endef
+
+# $(call flat-timing,MODE,CORNER,LIBS): setup and hold, clock trees and Gray
+# buses of the flat hierarchy, one mode and corner a session
+define flat-timing
+	@mkdir -p $(BUILD)/timing
+	@echo "flat timing of $1 at the $2 corner"
+	@env TIMING_MODE=$1 TIMING_CORNER=$2 TIMING_LIBS="$3" \
+	    TIMING_TOP_DIR=$(top_FINAL) TIMING_LANE_DIR=$(lane_FINAL) TIMING_REPORTS=$(BUILD)/timing \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit scripts/timing/all_checks.tcl \
+	    > $(BUILD)/timing/$1_$2.log 2>&1; code=$$?; tail -n 4 $(BUILD)/timing/$1_$2.log; exit $$code
+endef
+
+# $(call equivalence,LEVEL[,OPTIONS]): the level's routed netlist against its RTL
+define equivalence
+	@echo "equivalence of $($1_DESIGN)"
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SLOW_LIBS="$(SLOW_LIBS)" \
+	    PARAMETERS="$($1_PARAMETERS)" tools/eqcheck.sh $($1_DESIGN) \
+	    $($1_FINAL)/$($1_DESIGN).v $($1_DIR)/eqcheck $2
+endef
