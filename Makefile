@@ -9,8 +9,9 @@ VT := LVT RVT SLVT
 LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
 SLOW_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
     $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-FAST_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
-    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*)))
+# The later SIMPLE_RVT_FF file lacks some arcs; the platform's own list takes the first.
+FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
+    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*))))
 TYPICAL_LIBS := $(foreach vt,$(VT),$(foreach group,$(LIB_GROUPS),\
     $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -119,21 +120,21 @@ $$($1_DIR)/$($1_DESIGN)_fast.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tc
 $$($1_DIR)/$($1_DESIGN)_typical.lib: $$($1_DIR)/6_place.abstract.stamp flow/view.tcl
 	$$(call view-stage,$1,typical,$(TYPICAL_LIBS) $$($1_TYPICAL_EXTRA_LIBS))
 
-$$($1_DIR)/7_cts.stamp: $$($1_DIR)/6_place.odb FORCE
+$$($1_DIR)/7_cts.stamp: $$($1_DIR)/6_place.odb $$($1_FAST_EXTRA_LIBS) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
 	    flow/cts.tcl --settings $$($1_SETTINGS) --sections COMMON "CLOCK TREE"
 
 $$($1_DIR)/7_cts.odb $$($1_DIR)/7_cts.def &: $$($1_DIR)/7_cts.stamp
 	$$(call layout-stage,$1,cts,$$($1_DIR)/6_place,$$($1_DIR)/7_cts,both)
 
-$$($1_DIR)/8_route.stamp: $$($1_DIR)/7_cts.odb FORCE
+$$($1_DIR)/8_route.stamp: $$($1_DIR)/7_cts.odb $$($1_FAST_EXTRA_LIBS) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
 	    flow/route.tcl --settings $$($1_SETTINGS) --sections COMMON "CLOCK TREE" ROUTING
 
 $$($1_DIR)/8_route.odb $$($1_DIR)/8_route.def &: $$($1_DIR)/8_route.stamp
 	$$(call layout-stage,$1,route,$$($1_DIR)/7_cts,$$($1_DIR)/8_route,both)
 
-$$($1_DIR)/9_final.stamp: $$($1_DIR)/8_route.odb FORCE
+$$($1_DIR)/9_final.stamp: $$($1_DIR)/8_route.odb $$($1_FAST_EXTRA_LIBS) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< $$($1_CONSTRAINTS) $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $(STAGE_SCRIPTS) \
 	    flow/final.tcl --settings $$($1_SETTINGS) --sections COMMON
 
@@ -148,7 +149,7 @@ $1_HANDOFF := $$($1_FINAL)/$($1_DESIGN).gds $$($1_FINAL)/$($1_DESIGN).lef \
     $$($1_FINAL)/$($1_DESIGN).v $$($1_FINAL)/$($1_DESIGN).def $$($1_FINAL)/$($1_DESIGN).spef \
     $$(foreach mode,func shift,$$($1_FINAL)/$($1_DESIGN).$$(mode).sdc)
 
-$$($1_FINAL)/views.stamp: $$($1_DIR)/9_final.odb FORCE
+$$($1_FINAL)/views.stamp: $$($1_DIR)/9_final.odb $$($1_FAST_EXTRA_LIBS) $$($1_TYPICAL_EXTRA_LIBS) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$($1_DIR)/9_final.odb $$($1_DIR)/9_final.spef $$($1_CONSTRAINTS) \
 	    $$($1_VIEWS) $$($1_FAST_EXTRA_LIBS) $$($1_TYPICAL_EXTRA_LIBS) $(STAGE_SCRIPTS) flow/abstract.tcl flow/view.tcl
 
@@ -175,7 +176,7 @@ $$($1_FINAL)/$($1_DESIGN).v $$($1_FINAL)/$($1_DESIGN).def $$($1_FINAL)/$($1_DESI
 $$($1_FINAL)/$($1_DESIGN).%.sdc: constraints/$($1_DESIGN).%.sdc $$($1_CONSTRAINTS) $$($1_DIR)/9_final.odb flow/mode_sdc.tcl
 	$$(call mode-sdc,$1,$$*,$$@)
 
-$$($1_FINAL)/gds.stamp: $$($1_DIR)/9_final.odb FORCE
+$$($1_FINAL)/gds.stamp: $$($1_DIR)/9_final.odb $$($1_GDS_FILES) FORCE
 	@mkdir -p $$($1_FINAL)
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$($1_DIR)/9_final.odb $$($1_GDS_FILES) tools/gds.tcl
 
@@ -216,6 +217,46 @@ endef
 
 $(eval $(call level-rules,lane))
 $(eval $(call level-rules,top))
+
+# PROJECT CHECKS
+# What sign-off does not measure: utilization at placement, SLVT share,
+# channels, routing layers and chains, the routed netlists against the RTL, the
+# scan shift and four-state simulations, and timing, clock trees and Gray buses
+# across the hierarchy at both corners in both modes.
+.PHONY: check-lane check-top check-flat check-scan check-fourstate checks signoff
+check-lane: lane-handoff
+	$(PYTHON) scripts/physical.py utilization rxeq_lane $(lane_DIR)/6_place.def
+	$(PYTHON) scripts/physical.py all rxeq_lane $(lane_FINAL)/rxeq_lane.def \
+	    --record $(lane_DIR)/6_place.chains.tsv
+	$(call equivalence,lane)
+
+check-top: top-handoff
+	$(PYTHON) scripts/physical.py utilization rxeq_top $(top_DIR)/6_place.def --lef $(top_LANE_LEF)
+	$(PYTHON) scripts/physical.py all rxeq_top $(top_FINAL)/rxeq_top.def --lef $(top_LANE_LEF) \
+	    --record $(top_DIR)/6_place.chains.tsv
+	$(call equivalence,top)
+
+check-flat: lane-handoff top-handoff
+	$(call flat-timing,func,slow,$(SLOW_LIBS) $(SRAM_LIBS))
+	$(call flat-timing,func,fast,$(FAST_LIBS) $(SRAM_LIBS))
+	$(call flat-timing,shift,slow,$(SLOW_LIBS) $(SRAM_LIBS))
+	$(call flat-timing,shift,fast,$(FAST_LIBS) $(SRAM_LIBS))
+
+check-scan: lane-handoff top-handoff
+	BUILD=$(BUILD) bash tests/scan/run.sh
+
+check-fourstate:
+	bash tests/fourstate/run.sh
+
+checks: check-lane check-top check-flat check-scan check-fourstate
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, the
+# partition first, and the project's own checks.
+signoff: all
+	signoff run signoff/rxeq_lane.toml
+	signoff run signoff/rxeq_top.toml
+	$(MAKE) checks
 
 .DELETE_ON_ERROR:
 .PHONY: all clean-lane clean-top FORCE

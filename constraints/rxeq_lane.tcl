@@ -65,9 +65,12 @@ source /opt/signoff/sdc.tcl
 # Hold is left to the receiving side, so every -min is 0.
 
 # LANE INPUTS (rclk)
+# The top has no rclk register of its own, so it times these samples against
+# rclk at its port, not against this partition's tree. Their hold is therefore
+# held here from the rclk pin, and the partition pads its own inputs.
 set lane_clock [at_mean_arrival rclk]
 set_input_delay {*}$lane_clock -max 630 [get_ports lane_data*]
-set_input_delay {*}$lane_clock -min 0 [get_ports lane_data*]
+set_input_delay -clock rclk -min 0 [get_ports lane_data*]
 
 # TOP INTERFACE (cclk)
 set core_clock [at_mean_arrival cclk]

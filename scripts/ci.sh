@@ -36,30 +36,55 @@ check lock signoff lock
 check model python3 -m pytest -q model
 check vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# BENCH, in the background while the flow runs
-(
-    signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants --out build/ci-top-function \
-        > "$LOGS/function-top.run.log" 2>&1
-    echo $? > "$LOGS/function-top.rc"
-) &
-bench_job=$!
+# BENCH, COVERAGE AND MUTANTS, in the background while the flow runs
+background() {
+    local name=$1
+    shift
+    ( "$@" > "$LOGS/$name.run.log" 2>&1; echo $? > "$LOGS/$name.rc" ) &
+}
+collect() {
+    local name=$1
+    wait "$2"
+    check "$name" bash -c "cat $LOGS/$name.run.log; test \"\$(cat $LOGS/$name.rc)\" = 0 && tail -n 1 $LOGS/$name.run.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+}
+background function-top signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants --out build/ci-top-function
+function_job=$!
 
 check ppm bash tests/ppm/run.sh
 check wbank bash tests/wbank/run.sh
+check fourstate bash tests/fourstate/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
 
 # FLOW AT FULL SIZE
-check flow-lane make lane-all lane-abstract THREADS="$THREADS"
+# Each level through detailed routing to its hand-off views, then the routed
+# layout's constraints, macros, supplies, routing and slack by sign-off, with
+# the misses that signoff/pending lists, and the project's own checks.
+LAYOUT_CHECKS=placement,macros,grid,routing,slack,constrained,sdc
+check flow-lane make lane-all lane-handoff THREADS="$THREADS"
 check early-lane signoff_ok signoff/rxeq_lane.toml --early build/rxeq_lane/6_place.def --out build/ci-lane-early
 check floorplan-lane python3 scripts/check_floorplan.py rxeq_lane build/rxeq_lane/6_place.def
-check flow-top make top-all THREADS="$THREADS"
+check floorplan-check-fails-lane python3 scripts/check_floorplan.py --self-test rxeq_lane build/rxeq_lane/6_place.def
+background layout-lane signoff run signoff/rxeq_lane.toml --only "$LAYOUT_CHECKS" --out build/ci-lane-layout
+layout_lane_job=$!
+check physical-lane make check-lane THREADS="$THREADS"
+check physical-check-fails-lane python3 scripts/physical.py --self-test all rxeq_lane build/rxeq_lane/final/rxeq_lane.def \
+    --record build/rxeq_lane/6_place.chains.tsv
+
+check flow-top make top-all top-handoff THREADS="$THREADS"
 check early-top signoff_ok signoff/rxeq_top.toml --early build/rxeq_top/6_place.def --out build/ci-top-early
 check floorplan-top python3 scripts/check_floorplan.py rxeq_top build/rxeq_top/6_place.def
-check floorplan-check-fails-lane python3 scripts/check_floorplan.py --self-test rxeq_lane build/rxeq_lane/6_place.def
 check floorplan-check-fails-top python3 scripts/check_floorplan.py --self-test rxeq_top build/rxeq_top/6_place.def
+collect layout-lane "$layout_lane_job"
+background layout-top signoff run signoff/rxeq_top.toml --only "$LAYOUT_CHECKS" --out build/ci-top-layout
+layout_top_job=$!
+check physical-top make check-top THREADS="$THREADS"
+check physical-check-fails-top python3 scripts/physical.py --self-test all rxeq_top build/rxeq_top/final/rxeq_top.def \
+    --lef build/rxeq_lane/final/rxeq_lane.lef --record build/rxeq_top/6_place.chains.tsv
+check scan make check-scan THREADS="$THREADS"
+check flat-timing make check-flat THREADS="$THREADS"
+collect layout-top "$layout_top_job"
 
-wait "$bench_job"
-check function-top bash -c "cat $LOGS/function-top.run.log; test \"\$(cat $LOGS/function-top.rc)\" = 0 && tail -n 1 $LOGS/function-top.run.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
+collect function-top "$function_job"
 
 echo
 for name in "${failures[@]}"; do
