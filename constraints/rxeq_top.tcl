@@ -75,6 +75,19 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set_output_delay {*}$chain_reference -min 0 [get_ports scan_out\[$chain\]]
 }
 
+# The scan ports carry shift data only. In func scan_en holds every scan mux on
+# its functional input and scan_out has no defined value, so neither port is
+# timed there. A chain's last partition flop leaves the partition with its own
+# 40% budget already spent, so at cclk the top could not meet these ports. The
+# layout's constraints keep their hold paths for repair.
+if {$test_value eq "0"} {
+    set_false_path -from [get_ports scan_in*]     ;# shift data only, see above
+    set_false_path -to [get_ports scan_out*]      ;# shift data only, see above
+} elseif {$test_value eq "free"} {
+    set_false_path -setup -from [get_ports scan_in*]  ;# hold repaired, setup timed in shift
+    set_false_path -setup -to [get_ports scan_out*]   ;# hold repaired, setup timed in shift
+}
+
 # RESETS
 # Every reset is asynchronous at its port and is synchronized in its own domain, at
 # the top and in each partition. It is bounded by one period of its clock, so that

@@ -261,8 +261,16 @@ Ports of ``rxeq_lane``
      - test
      - west
 
-Partition scan chains: 0 to 3 ``cclk``, 4 ``rclk``, 5 ``rgclk``. Scan outputs
-are tied low until the chains are stitched.
+Partition scan chains: 0 to 3 ``cclk``, 4 ``rclk``, 5 ``rgclk``. The RTL ties
+the scan outputs low, and the layout stitches the chains by location after the
+first global placement. At the top, chain k of 0 to 3 runs from ``scan_in[k]``
+through the top's own ``cclk`` flops and then through chain k of ``u_lane0`` to
+``u_lane3`` to ``scan_out[k]``. Chain 4 + n is ``u_laneN``'s ``rclk`` chain, and
+chain 8 runs through the top's ``rgclk`` flops and then chain 5 of each
+partition. Each scan flop drives the next scan input from QN, so a chain of an
+odd number of flops inverts. ``scan_out`` has no defined value in functional
+mode. In ``shift`` (``scan_en`` and ``test_mode`` high) the reset synchronizers
+pass their ports, so a reset port held high clears nothing.
 
 Arithmetic
 ----------

@@ -33,9 +33,7 @@ module rxeq_top #(
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [8:0]   scan_in,       // chains not stitched yet
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
 
@@ -44,7 +42,6 @@ module rxeq_top #(
   logic test_en;
 
   assign test_en = scan_en || test_mode;
-  assign scan_out = '0;
 
   // RESETS
   logic c_rst_n;
@@ -105,11 +102,21 @@ module rxeq_top #(
   logic [4:0][7:0]   ring_link_data;
   logic [4:0]        ring_link_valid;
 
-  // LANE PARTITIONS
-  // verilator lint_off UNUSEDSIGNAL
-  logic [3:0][5:0] lane_scan_out;      // chains not stitched yet
-  // verilator lint_on UNUSEDSIGNAL
+  // SCAN CHAINS
+  // Chains 0 to 3 (cclk) and 8 (rgclk) run through the lanes from lane 0 to
+  // lane 3, and chain 4 + n is lane n's rclk chain. The layout stitches the
+  // top's own flops of a chain in front of lane 0.
+  logic [3:0][5:0] lane_scan_in;
+  logic [3:0][5:0] lane_scan_out;
 
+  assign lane_scan_in[0] = {scan_in[8], scan_in[4], scan_in[3:0]};
+  for (genvar n = 1; n < 4; n++) begin : g_scan
+    assign lane_scan_in[n] = {lane_scan_out[n - 1][5], scan_in[4 + n], lane_scan_out[n - 1][3:0]};
+  end
+  assign scan_out = {lane_scan_out[3][5], lane_scan_out[3][4], lane_scan_out[2][4],
+                     lane_scan_out[1][4], lane_scan_out[0][4], lane_scan_out[3][3:0]};
+
+  // LANE PARTITIONS
   // Hardened partitions take no parameter override: their own HIDDEN default
   // must equal this one.
   rxeq_lane u_lane0 (
@@ -139,7 +146,7 @@ module rxeq_top #(
     .ring_in_valid  (ring_link_valid[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (6'd0),
+    .scan_in        (lane_scan_in[0]),
     .ring_out_data  (ring_link_data[0]),
     .ring_out_valid (ring_link_valid[0]),
     .scan_out       (lane_scan_out[0])
@@ -172,7 +179,7 @@ module rxeq_top #(
     .ring_in_valid  (ring_link_valid[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (6'd0),
+    .scan_in        (lane_scan_in[1]),
     .ring_out_data  (ring_link_data[1]),
     .ring_out_valid (ring_link_valid[1]),
     .scan_out       (lane_scan_out[1])
@@ -205,7 +212,7 @@ module rxeq_top #(
     .ring_in_valid  (ring_link_valid[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (6'd0),
+    .scan_in        (lane_scan_in[2]),
     .ring_out_data  (ring_link_data[2]),
     .ring_out_valid (ring_link_valid[2]),
     .scan_out       (lane_scan_out[2])
@@ -238,7 +245,7 @@ module rxeq_top #(
     .ring_in_valid  (ring_link_valid[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (6'd0),
+    .scan_in        (lane_scan_in[3]),
     .ring_out_data  (ring_link_data[3]),
     .ring_out_valid (ring_link_valid[3]),
     .scan_out       (lane_scan_out[3])

@@ -22,14 +22,18 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
 # POWER GRID
+# The partition may drop 1% of the supply. With M5 straps every 10.8 um the
+# rails between them dropped 1.14% in the first routed run, so M5 is doubled.
 set tap_distance 20
-set strap_pitch_m5 10.8
+set strap_pitch_m5 5.4
 set strap_pitch_m6 10.8
 set supply_pin_layer M6
 set pdn_scripts {}
 
 # SCAN
 set scan_exclude {*_sync.stage* *_sync.q*}
+set scan_chains {cclk {0 1 2 3} rclk 4 rgclk 5}   ;# clock port, then its chains
+set scan_stitch_script flow/scan_stitch.tcl
 
 # PLACEMENT
 set place_density 0.78

@@ -46,7 +46,9 @@ set grid_script flow/rxeq_top/pdn.tcl
 set pdn_scripts {}
 
 # SCAN
-set scan_exclude {}
+set scan_exclude {*_sync.stage* *_sync.q*}
+set scan_chains {cclk {0 1 2 3} rclk0 4 rclk1 5 rclk2 6 rclk3 7 rgclk 8}   ;# clock port, then its chains
+set scan_stitch_script flow/scan_stitch.tcl
 
 # PLACEMENT
 set place_density 0.70

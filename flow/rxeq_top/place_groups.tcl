@@ -211,6 +211,13 @@ lappend regions [make_region south EXCLUSIVE [list [list $core_left $core_bottom
 global_placement -timing_driven -routability_driven -density $place_density
 foreach region $regions { odb::dbRegion_destroy $region }
 
+# SCAN CHAINS
+# The placement by unit moves every cell again, so the chains are stitched
+# anew from where the cells now stand.
+if {[info exists scan_stitch_script] && $scan_stitch_script ne ""} {
+    source $scan_stitch_script
+}
+
 # The repair above fixes limits only, which leaves long nets to small drivers;
 # a quick sizing pass gives them stronger ones and repeaters.
 estimate_parasitics -placement
