@@ -226,14 +226,14 @@ $(eval $(call level-rules,top))
 .PHONY: check-lane check-top check-flat check-scan check-fourstate checks signoff
 check-lane: lane-handoff
 	$(PYTHON) scripts/physical.py utilization rxeq_lane $(lane_DIR)/6_place.def
-	$(PYTHON) scripts/physical.py all rxeq_lane $(lane_FINAL)/rxeq_lane.def \
-	    --record $(lane_DIR)/6_place.chains.tsv
+	$(foreach check,slvt layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_lane $(lane_FINAL)/rxeq_lane.def \
+	    --record $(lane_DIR)/6_place.chains.tsv &&) true
 	$(call equivalence,lane)
 
 check-top: top-handoff
 	$(PYTHON) scripts/physical.py utilization rxeq_top $(top_DIR)/6_place.def --lef $(top_LANE_LEF)
-	$(PYTHON) scripts/physical.py all rxeq_top $(top_FINAL)/rxeq_top.def --lef $(top_LANE_LEF) \
-	    --record $(top_DIR)/6_place.chains.tsv
+	$(foreach check,slvt channels layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_top $(top_FINAL)/rxeq_top.def \
+	    --lef $(top_LANE_LEF) --record $(top_DIR)/6_place.chains.tsv &&) true
 	$(call equivalence,top)
 
 check-flat: lane-handoff top-handoff

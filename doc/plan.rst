@@ -801,51 +801,64 @@ multiplexers), which came after that count.
 
    * - item
      - estimate
-     - first synthesis
+     - at RTL freeze (run L5)
    * - cells
      - 75,000
-     - pending the run
+     - 56,373 at synthesis
    * - cell area
      - 11,250 um2
-     - pending the run
-   * - tap cells (about 3,900)
-     - 115 um2
-     - pending the run
+     - 9,773 um2 placed, with scan flops and port buffers
+   * - tap cells
+     - 115 um2 (about 3,900)
+     - 72 um2 (2,468)
    * - core area at 72%
      - 15,790 um2
-     - pending the run
-   * - core at 2 to 1
-     - 88.8 x 177.7 um
-     - pending the run
+     - 13,723 um2, placed at 71.7%
+   * - core
+     - 88.8 x 177.7 um at 2 to 1
+     - 82.512 x 166.320 um
+   * - outline
+     -
+     - 84.672 x 168.480 um, 14,265.5 um2
 
 .. list-table:: Top
    :header-rows: 1
 
    * - item
      - estimate
-     - first synthesis
+     - at RTL freeze (run T6)
    * - cells
      - 50,000
-     - pending the run
+     - 70,486 at synthesis
    * - cell area
      - 7,500 um2
-     - pending the run
-   * - tap cells (about 4,000)
-     - 117 um2
-     - pending the run
+     - 12,906 um2 placed
+   * - tap cells
+     - 117 um2 (about 4,000)
+     - 115 um2
    * - SRAMs (8 of 702.2 um2, 4 of 234.1 um2)
      - 6,554 um2
-     - fixed
-   * - core area at 66%
+     - 6,554 um2
+   * - core area at 66% (band and south strip)
      - 21,470 um2
-     - pending the run
-   * - of which in the south strip (4.32 um of core over the 399.9 um core
-       width)
-     - 1,730 um2
-     - pending the run
+     - 29,393 um2, placed at 66.6%
    * - band height, including the 1.08 um margin
      - 50.4 um
-     - pending the run
+     - 75.6 um
+   * - die
+     - about 400 x 241 um
+     - 374.976 x 249.480 um, 93,549.0 um2
+
+The die follows from the partition outline and the band. Its width is the four
+partitions on a pitch of 93.312 um (54 times 1.728 um, the partition's
+84.672 um plus an 8.640 um channel) plus a 5.184 um strip on each side:
+2 x 5.184 + 3 x 93.312 + 84.672 = 374.976 um. Its height is the 5.400 um
+south strip, the partition's 168.480 um and the 75.6 um band: 249.480 um.
+374.976 x 249.480 um = 93,549.0 um2. The band was sized for 66% from the
+top's first synthesis and holds the routed top at 69% once the clock tree and
+hold repair are in. The aspect ratio is 1.50 to 1, against the architecture's
+1.7 to 1, because the top synthesizes to more than twice the cells first
+estimated.
 
 The band height is sensitive to the average cell area. Each 0.01 um2 a cell
 adds about 1.9 um of band, and the architecture's band of about 56 um

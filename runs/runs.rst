@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one flow run at full size that decided something. Slack is the
-slow corner (SS, 0.63 V) at placement with ideal clocks, 5% derates and the
-specification's uncertainty, against ``cclk`` at 711.111 ps. No run has a
-clock tree, hold repair or routing yet, so the hold, overflow and DRC columns
-hold only what the trial global route of the report stage measured.
+slow corner (SS, 0.63 V) with 5% derates and the specification's uncertainty,
+against ``cclk`` at 711.111 ps: with ideal clocks at placement up to T4, with
+propagated clocks on extracted wires from L4 on (the flow's own figure unless
+the record names sign-off). Hold is the worst over both corners.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,39 @@ hold only what the trial global route of the report stage measured.
      - 73,492
      - see the record
      - :doc:`top_placement`
-
+   * - L4
+     - ``rxeq_lane``
+     - routed, signed off in part
+     - +23.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 56,373
+     - 71.4% placed
+     - :doc:`first_routed_pass`
+   * - T5
+     - ``rxeq_top``
+     - routed
+     - +25.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 70,462
+     - 67.6% placed
+     - :doc:`first_routed_pass`
+   * - L5
+     - ``rxeq_lane``
+     - routed, stitched
+     - +20.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`first_routed_pass`
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
 top, as the plan defines it.
