@@ -183,6 +183,12 @@ $$($1_FINAL)/gds.stamp: $$($1_DIR)/9_final.odb $$($1_GDS_FILES) FORCE
 $$($1_FINAL)/$($1_DESIGN).gds: $$($1_FINAL)/gds.stamp
 	$$(call layout-gds,$1,$$($1_DIR)/9_final.def,$$@,$(CELL_GDS) $$($1_GDS_FILES))
 
+$$($1_DIR)/9_final.picture.stamp: $$($1_DIR)/9_final.def FORCE
+	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< flow/picture.tcl
+
+$$($1_DIR)/9_final.png: $$($1_DIR)/9_final.picture.stamp
+	$$(call picture,$1,$$($1_DIR)/9_final.def,$$@)
+
 $$($1_DIR)/6_place.picture.stamp: $$($1_DIR)/6_place.def FORCE
 	@$(PYTHON) flow/scripts/stamp.py $$@ --files $$< flow/picture.tcl
 
@@ -272,11 +278,11 @@ FORCE:
 
 # README PICTURES
 # Reduced copies of the placed layouts, drawn by the flow's picture stage.
-doc/images/rxeq_top.png: $(BUILD)/rxeq_top/6_place.png
+doc/images/rxeq_top.png: $(BUILD)/rxeq_top/9_final.png
 	@mkdir -p doc/images
 	convert $< -resize 800x $@
 
-doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/6_place.png
+doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/9_final.png
 	@mkdir -p doc/images
 	convert $< -resize 240x $@
 

@@ -67,9 +67,11 @@ source /opt/signoff/sdc.tcl
 # LANE INPUTS (rclk)
 # The top has no rclk register of its own, so it times these samples against
 # rclk at its port, not against this partition's tree. Their hold is therefore
-# held here from the rclk pin, and the partition pads its own inputs.
-set lane_clock [at_mean_arrival rclk]
-set_input_delay {*}$lane_clock -max 630 [get_ports lane_data*]
+# held here from the rclk pin, and the partition pads its own inputs. Both
+# delays then count from the pin, so the maximum adds the tree's mean latency
+# at the slow corner (0 before the tree), which is the latest of the corners.
+set lane_latency [mean_clock_arrival rclk slow]
+set_input_delay -clock rclk -max [expr {630 + $lane_latency}] [get_ports lane_data*]
 set_input_delay -clock rclk -min 0 [get_ports lane_data*]
 
 # TOP INTERFACE (cclk)

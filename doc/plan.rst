@@ -407,9 +407,10 @@ drops add.
      - the M8 supply pins to the partitions' M6 pins and to the top's cells
        and macros
 
-The partition grid has followpin rails on M1 and M2 and straps on M5 (0.12 um)
-and M6 (0.288 um), both at a 10.8 um pitch, and brings its supply out as M6
-pins. The top has the same rails and an M5 and M6 mesh at a 5.4 um pitch in the
+The partition grid has followpin rails on M1 and M2 and straps on M5 (0.12 um,
+at a 5.4 um pitch) and M6 (0.288 um, at a 10.8 um pitch), and brings its supply
+out as M6 pins. With M5 at 10.8 um the first routed partition dropped 1.14% on
+the rails between the straps (*First routed pass* in the run records). The top has the same rails and an M5 and M6 mesh at a 5.4 um pitch in the
 band. Its M7 straps (0.544 um at a 10.8 um pitch) run north to south over the
 whole die and land on the partitions' M6 pins and on the band's M6. M8 straps
 (1.6 um at a 21.6 um pitch) tie the M7 straps across the die and carry the
@@ -419,7 +420,10 @@ static IR analysis with the workload's activity decides them.
 
 For the analysis each 256x64 macro draws 4 mW and each 64x64 macro 3 mW,
 44 mW in the band in all, 11 mW of it over each lane. The logic's share comes
-from the workload run and is not yet available.
+from the workload run. The top is not fed along every M8 strap. A chip's M9
+supply straps would cross it on a pitch of about 43 um, so each rail is fed at
+the crossings of its M8 straps with lines 43.2 um apart, nine points on each of
+its twelve straps.
 
 Derivations
 -----------

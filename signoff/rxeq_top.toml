@@ -66,3 +66,34 @@ macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_64x64 = 3.0
 sources.VSS = [["M8", 16.2, 5.08], ["M8", 59.4, 5.08], ["M8", 102.6, 5.08], ["M8", 145.8, 5.08], ["M8", 189.0, 5.08], ["M8", 232.2, 5.08], ["M8", 275.4, 5.08], ["M8", 318.6, 5.08], ["M8", 361.8, 5.08], ["M8", 16.2, 26.68], ["M8", 59.4, 26.68], ["M8", 102.6, 26.68], ["M8", 145.8, 26.68], ["M8", 189.0, 26.68], ["M8", 232.2, 26.68], ["M8", 275.4, 26.68], ["M8", 318.6, 26.68], ["M8", 361.8, 26.68], ["M8", 16.2, 48.28], ["M8", 59.4, 48.28], ["M8", 102.6, 48.28], ["M8", 145.8, 48.28], ["M8", 189.0, 48.28], ["M8", 232.2, 48.28], ["M8", 275.4, 48.28], ["M8", 318.6, 48.28], ["M8", 361.8, 48.28], ["M8", 16.2, 69.88], ["M8", 59.4, 69.88], ["M8", 102.6, 69.88], ["M8", 145.8, 69.88], ["M8", 189.0, 69.88], ["M8", 232.2, 69.88], ["M8", 275.4, 69.88], ["M8", 318.6, 69.88], ["M8", 361.8, 69.88], ["M8", 16.2, 91.48], ["M8", 59.4, 91.48], ["M8", 102.6, 91.48], ["M8", 145.8, 91.48], ["M8", 189.0, 91.48], ["M8", 232.2, 91.48], ["M8", 275.4, 91.48], ["M8", 318.6, 91.48], ["M8", 361.8, 91.48], ["M8", 16.2, 113.08], ["M8", 59.4, 113.08], ["M8", 102.6, 113.08], ["M8", 145.8, 113.08], ["M8", 189.0, 113.08], ["M8", 232.2, 113.08], ["M8", 275.4, 113.08], ["M8", 318.6, 113.08], ["M8", 361.8, 113.08], ["M8", 16.2, 134.68], ["M8", 59.4, 134.68], ["M8", 102.6, 134.68], ["M8", 145.8, 134.68], ["M8", 189.0, 134.68], ["M8", 232.2, 134.68], ["M8", 275.4, 134.68], ["M8", 318.6, 134.68], ["M8", 361.8, 134.68], ["M8", 16.2, 156.28], ["M8", 59.4, 156.28], ["M8", 102.6, 156.28], ["M8", 145.8, 156.28], ["M8", 189.0, 156.28], ["M8", 232.2, 156.28], ["M8", 275.4, 156.28], ["M8", 318.6, 156.28], ["M8", 361.8, 156.28], ["M8", 16.2, 177.88], ["M8", 59.4, 177.88], ["M8", 102.6, 177.88], ["M8", 145.8, 177.88], ["M8", 189.0, 177.88], ["M8", 232.2, 177.88], ["M8", 275.4, 177.88], ["M8", 318.6, 177.88], ["M8", 361.8, 177.88], ["M8", 16.2, 199.48], ["M8", 59.4, 199.48], ["M8", 102.6, 199.48], ["M8", 145.8, 199.48], ["M8", 189.0, 199.48], ["M8", 232.2, 199.48], ["M8", 275.4, 199.48], ["M8", 318.6, 199.48], ["M8", 361.8, 199.48], ["M8", 16.2, 221.08], ["M8", 59.4, 221.08], ["M8", 102.6, 221.08], ["M8", 145.8, 221.08], ["M8", 189.0, 221.08], ["M8", 232.2, 221.08], ["M8", 275.4, 221.08], ["M8", 318.6, 221.08], ["M8", 361.8, 221.08], ["M8", 16.2, 242.68], ["M8", 59.4, 242.68], ["M8", 102.6, 242.68], ["M8", 145.8, 242.68], ["M8", 189.0, 242.68], ["M8", 232.2, 242.68], ["M8", 275.4, 242.68], ["M8", 318.6, 242.68], ["M8", 361.8, 242.68]]
 sources.VDD = [["M8", 16.2, 8.28], ["M8", 59.4, 8.28], ["M8", 102.6, 8.28], ["M8", 145.8, 8.28], ["M8", 189.0, 8.28], ["M8", 232.2, 8.28], ["M8", 275.4, 8.28], ["M8", 318.6, 8.28], ["M8", 361.8, 8.28], ["M8", 16.2, 29.88], ["M8", 59.4, 29.88], ["M8", 102.6, 29.88], ["M8", 145.8, 29.88], ["M8", 189.0, 29.88], ["M8", 232.2, 29.88], ["M8", 275.4, 29.88], ["M8", 318.6, 29.88], ["M8", 361.8, 29.88], ["M8", 16.2, 51.48], ["M8", 59.4, 51.48], ["M8", 102.6, 51.48], ["M8", 145.8, 51.48], ["M8", 189.0, 51.48], ["M8", 232.2, 51.48], ["M8", 275.4, 51.48], ["M8", 318.6, 51.48], ["M8", 361.8, 51.48], ["M8", 16.2, 73.08], ["M8", 59.4, 73.08], ["M8", 102.6, 73.08], ["M8", 145.8, 73.08], ["M8", 189.0, 73.08], ["M8", 232.2, 73.08], ["M8", 275.4, 73.08], ["M8", 318.6, 73.08], ["M8", 361.8, 73.08], ["M8", 16.2, 94.68], ["M8", 59.4, 94.68], ["M8", 102.6, 94.68], ["M8", 145.8, 94.68], ["M8", 189.0, 94.68], ["M8", 232.2, 94.68], ["M8", 275.4, 94.68], ["M8", 318.6, 94.68], ["M8", 361.8, 94.68], ["M8", 16.2, 116.28], ["M8", 59.4, 116.28], ["M8", 102.6, 116.28], ["M8", 145.8, 116.28], ["M8", 189.0, 116.28], ["M8", 232.2, 116.28], ["M8", 275.4, 116.28], ["M8", 318.6, 116.28], ["M8", 361.8, 116.28], ["M8", 16.2, 137.88], ["M8", 59.4, 137.88], ["M8", 102.6, 137.88], ["M8", 145.8, 137.88], ["M8", 189.0, 137.88], ["M8", 232.2, 137.88], ["M8", 275.4, 137.88], ["M8", 318.6, 137.88], ["M8", 361.8, 137.88], ["M8", 16.2, 159.48], ["M8", 59.4, 159.48], ["M8", 102.6, 159.48], ["M8", 145.8, 159.48], ["M8", 189.0, 159.48], ["M8", 232.2, 159.48], ["M8", 275.4, 159.48], ["M8", 318.6, 159.48], ["M8", 361.8, 159.48], ["M8", 16.2, 181.08], ["M8", 59.4, 181.08], ["M8", 102.6, 181.08], ["M8", 145.8, 181.08], ["M8", 189.0, 181.08], ["M8", 232.2, 181.08], ["M8", 275.4, 181.08], ["M8", 318.6, 181.08], ["M8", 361.8, 181.08], ["M8", 16.2, 202.68], ["M8", 59.4, 202.68], ["M8", 102.6, 202.68], ["M8", 145.8, 202.68], ["M8", 189.0, 202.68], ["M8", 232.2, 202.68], ["M8", 275.4, 202.68], ["M8", 318.6, 202.68], ["M8", 361.8, 202.68], ["M8", 16.2, 224.28], ["M8", 59.4, 224.28], ["M8", 102.6, 224.28], ["M8", 145.8, 224.28], ["M8", 189.0, 224.28], ["M8", 232.2, 224.28], ["M8", 275.4, 224.28], ["M8", 318.6, 224.28], ["M8", 361.8, 224.28], ["M8", 16.2, 245.88], ["M8", 59.4, 245.88], ["M8", 102.6, 245.88], ["M8", 145.8, 245.88], ["M8", 189.0, 245.88], ["M8", 232.2, 245.88], ["M8", 275.4, 245.88], ["M8", 318.6, 245.88], ["M8", 361.8, 245.88]]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_xfer.req", "u_ring_master.u_xfer.ack"]
+reason = "four-phase handshake of the ring master's register transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_xfer.held_ctrl", "u_ring_master.u_xfer.held_status"]
+to = ["u_ring_master.u_xfer.c_ctrl", "u_ring_master.u_xfer.rg_status"]
+reason = "held bus of the four-phase handshake, stable from the request until the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "rgrst_n"]
+to = ["u_crst_sync.stage", "u_rgrst_sync.stage"]
+modes = ["func"]
+reason = "each asynchronous reset port goes to the top's own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["crst_n", "rgrst_n", "rrst*_n"]
+to = ["u_lane*.crst_n", "u_lane*.rgrst_n", "u_lane*.rrst_n"]
+reason = "each partition synchronizes the reset in its own domain, which the partition's own sign-off run checks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan data, read only in shift; in func every scan mux in the partition selects its functional input"
