@@ -190,6 +190,22 @@ module rxeq_tb;
            && (hide_three || (period - hide_from) % 5 inside {0, 1, 3});
   endfunction
 
+  // Damaged markers have symbols 0 and 1, and with three errors symbol 4 as
+  // well, driven at a clean level of another symbol. The default set passes a
+  // sample through as y = 64 x, so each of those decisions differs from the
+  // marker.
+  int marker_errors;
+
+  function automatic bit marker_damaged(int u);
+    int q;
+    q = fmod(u, 2560);
+    return (marker_errors >= 2 && q < 2) || (marker_errors >= 3 && q == 4);
+  endfunction
+
+  function automatic logic [5:0] damaged_sample(int u);
+    return (MARKER[2 * fmod(u, 2560) +: 2] >= 2'd2) ? -6'sd24 : 6'sd24;
+  endfunction
+
   function automatic logic [239:0] stream_word(int n, int j);
     logic [239:0] word;
     for (int i = 0; i < 40; i++) begin
@@ -198,7 +214,7 @@ module rxeq_tb;
       if (marker_hidden(u)) begin
         u = u + 1280;
       end
-      word[6*i +: 6] = samples[n][fmod(u, PERIOD_SAMPLES)];
+      word[6*i +: 6] = marker_damaged(u) ? damaged_sample(u) : samples[n][fmod(u, PERIOD_SAMPLES)];
     end
     return word;
   endfunction
@@ -1356,6 +1372,56 @@ module rxeq_tb;
     join
   endtask
 
+  // Sends one packet and reports whether it came back within 60 cycles.
+  task automatic ring_try(input ring_req_t r, output bit answered);
+    rx_packets.delete();
+    ring_send(r);
+    repeat (60) @(posedge rgclk);
+    answered = rx_packets.size() != 0;
+  endtask
+
+  // In func mode the ring nodes leave reset at the third rgclk edge after
+  // rgrst_n rises, so a packet whose first byte is sampled at the second edge
+  // is dropped. With test_mode high the synchronizers pass the port, and the
+  // same packet is taken. scan_en stays low so that no chain shifts.
+  task automatic ring_reset_modes();
+    bit answered;
+    ring_write(NODE_TOP, REG_UPD_GROUPS, 16'h0031);
+    quiet_ring();
+    @(posedge rgclk);
+    #(INPUT_DELAY);
+    rgrst_n = 1'b0;
+    #(RGRST_MIN);
+    @(posedge rgclk);
+    #(INPUT_DELAY);
+    rgrst_n = 1'b1;
+    ring_try('{1'b1, NODE_TOP, REG_UPD_GROUPS, 16'h0044}, answered);
+    if (answered) begin
+      fail("a packet that reached the ring in the second rgclk cycle after rgrst_n rose was not dropped");
+    end
+    expect_reg(NODE_TOP, REG_UPD_GROUPS, 16, "UPD_GROUPS after a packet dropped in reset");
+
+    // test-mode bypass
+    ring_write(NODE_TOP, REG_UPD_GROUPS, 16'h0031);
+    @(posedge rgclk);
+    #(INPUT_DELAY);
+    test_mode = 1'b1;
+    rgrst_n = 1'b0;
+    #(RGRST_MIN);
+    @(posedge rgclk);
+    #(INPUT_DELAY);
+    rgrst_n = 1'b1;
+    ring_try('{1'b0, NODE_TOP, REG_UPD_GROUPS, 0}, answered);
+    if (!answered) begin
+      fail("with test_mode high a packet right after rgrst_n rose was dropped");
+    end
+    if (rx_packets[0][15:0] !== 16'd16) begin
+      fail($sformatf("with test_mode high UPD_GROUPS reads %h after rgrst_n, expected 0010", rx_packets[0][15:0]));
+    end
+    test_mode = 1'b0;
+    repeat (4) @(posedge rgclk);
+  endtask
+
   task automatic test_reset_min();
     int lane;
     int target;
@@ -1449,6 +1515,15 @@ module rxeq_tb;
     run(400);
     expect_buffers_clean("after minimum resets together in traffic");
     expect_running("after minimum resets together in traffic");
+
+    // ring resets in func and test mode, with the core and lanes in reset
+    restart_allowed = 1'b1;
+    quiet_ring();
+    crst_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      rrst_n[n] = 1'b0;
+    end
+    ring_reset_modes();
   endtask
 
   // TEST: SKEW
@@ -1836,6 +1911,7 @@ module rxeq_tb;
 
     // lock kept through markers missing three times in every five periods
     lock_through_misses();
+    marker_tolerance();
   endtask
 
   task automatic lock_through_misses();
@@ -1864,6 +1940,27 @@ module rxeq_tb;
     end
     hide_on = 1'b0;
     hide_three = 1'b0;
+  endtask
+
+  // Alignment stays disabled, so the skews of 0, 7, 2 and 13 samples keep the
+  // markers at offsets 2, 9, 4 and 15 of the detectors.
+  task automatic marker_tolerance();
+    int value;
+    marker_errors = 3;
+    restart_with_skews(0, 7, 2, 13);
+    run(5 * 136);
+    settle_status();
+    ring_read(NODE_TOP, REG_ALIGN_STATUS, value);
+    if ((value & 16'hF) != 0) begin
+      fail($sformatf("ALIGN_STATUS reads %h with three symbols of every marker wrong", value));
+    end
+
+    // two symbols wrong still match
+    marker_errors = 2;
+    run(4 * 136);
+    settle_status();
+    expect_reg(NODE_TOP, REG_ALIGN_STATUS, 16'h000F, "lanes locked with two symbols of every marker wrong");
+    marker_errors = 0;
   endtask
 
   // TEST: MODEL AGAINST GOLDEN FILES
