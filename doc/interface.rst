@@ -103,6 +103,12 @@ behind it is in reset: lane samples
 are dropped while the write side is held, ring bytes entering a node in reset
 are dropped, ``wt_*`` and ``cap_*`` are ignored by a receiver in reset.
 
+Outputs are undefined from power-up until their reset has been low at two
+rising edges of their clock. The synchronizers clear their stages on the
+reset's level, but outputs with a synchronous reset take it only at a clock
+edge. ``ring_out_valid``, for one, may be high for a cycle before ``rgrst_n``
+has been low at two rising ``rgclk`` edges.
+
 Modes
 -----
 

@@ -676,21 +676,34 @@ module rxeq_tb;
 
   bit ring_trace;
 
+  // The ring outputs are undefined until rgrst_n has been low at two rising
+  // edges of rgclk. A reset held low from time zero gives the synchronizer's
+  // clear no falling edge, so its power-up state lasts until the first edge.
+  int ring_reset_edges = 0;
+
+  always @(posedge rgclk) begin
+    if (rgrst_n === 1'b0 && ring_reset_edges < 2) begin
+      ring_reset_edges++;
+    end
+  end
+
   // Ring outputs are sampled mid-cycle, clear of the clock edge.
   always @(negedge rgclk) begin
-    if (ring_trace && (ring_in_valid || ring_out_valid)) begin
-      $display("ring: in %b %h out %b %h at %0.1f ns", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data,
-               $realtime / 1000.0);
-    end
-    if (ring_out_valid === 1'b1) begin
-      rx_bytes.push_back(ring_out_data);
-    end else if (rx_bytes.size() != 0) begin
-      if (rx_bytes.size() == 4) begin
-        rx_packets.push_back({rx_bytes[0], rx_bytes[1], rx_bytes[2], rx_bytes[3]});
-      end else begin
-        rx_fragments++;
+    if (ring_reset_edges >= 2) begin
+      if (ring_trace && (ring_in_valid || ring_out_valid)) begin
+        $display("ring: in %b %h out %b %h at %0.1f ns", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data,
+                 $realtime / 1000.0);
       end
-      rx_bytes.delete();
+      if (ring_out_valid === 1'b1) begin
+        rx_bytes.push_back(ring_out_data);
+      end else if (rx_bytes.size() != 0) begin
+        if (rx_bytes.size() == 4) begin
+          rx_packets.push_back({rx_bytes[0], rx_bytes[1], rx_bytes[2], rx_bytes[3]});
+        end else begin
+          rx_fragments++;
+        end
+        rx_bytes.delete();
+      end
     end
   end
 
