@@ -109,7 +109,8 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The band grows and first synthesis sets the outline. The merge FIFOs
        stay small (8 words, 24 after S2, which the plan's outline includes).
      - first synthesis cell count of the top, placed top utilization
-     - measured: 73,492 cells at the top, band 71.2% at placement
+     - measured: 70,486 cells at the top, band 66.6% at placement, 69.3%
+       routed (run T6)
    * - R10
      - Twelve macros with their pin channels need about 200 um of band.
        Centred, they cover the band over lanes 1 and 2 and leave slivers for
@@ -120,7 +121,8 @@ whether the covering test or run has passed, and it is updated from the runs.
        through pipeline registers.
      - placed top picture and congestion, distance of each lane's logic to
        its partition pins
-     - passed at placement (runs T3, T4)
+     - passed at placement (runs T3, T4) and routed without overflow or
+       router violations (run T6)
    * - R11
      - A weight bit drives 132 gate inputs in layer 1 and 160 in layer 2. A
        buffer tree for that load takes a large part of the cycle.
@@ -129,7 +131,8 @@ whether the covering test or run has passed, and it is updated from the runs.
        placed beside their multipliers.
      - placed slow-corner timing of the partition, worst paths from weight
        registers
-     - passed at placement, -33.6 ps (run L3)
+     - passed routed, +20.2 ps at the flow's slow corner and +26.6 ps at
+       sign-off (run L5)
    * - R12
      - ASAP7 has no flop with a synchronous reset. Resetting all flops puts a
        gate in front of each D, about 13% of a partition's cells.
@@ -137,7 +140,8 @@ whether the covering test or run has passed, and it is updated from the runs.
      - Only control state resets. Datapath and storage registers are
        qualified by valid bits.
      - four-state simulation (no control output unknown after reset)
-     - planned: the four-state run of the whole top is not written
+     - passed (``tests/fourstate``): no control output is unknown after
+       reset, and a copy with a reset removed fails
    * - S1
      - The merge FIFOs start in one common cycle, but the lanes' words of one
        transmit time arrive up to a few cycles apart. A lane whose word came

@@ -9,9 +9,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # TOP STRAPS
 # M7 runs north to south over the partitions and lands on their M6 supply pins. M8
-# ties the M7 straps across the die and carries the chip's supply pins.
+# ties the M7 straps across the die and carries the chip's supply pins. The chip
+# feeds M8 where its own M9 straps cross, so M8 stands every 10.8 um to bring
+# those points close to the band's cells.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -26,6 +28,13 @@ define_pdn_grid -name lanes -macro -cells rxeq_lane -voltage_domains CORE -halo 
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMS
-define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE -halo {1 1 1 1}
+define_pdn_grid -name srams -macro -cells {fakeram_256x64} -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid srams -layers {M4 M5}
 
+# The 64x64 macros draw their current at their centres, and the band's M5
+# straps cross one only once or twice a rail: the first routed top dropped
+# 4.96% there. Their own M5 straps land on every M4 bar and join the band's M6.
+define_pdn_grid -name regfiles -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
