@@ -81,6 +81,7 @@ check physical-top make check-top THREADS="$THREADS"
 check physical-check-fails-top python3 scripts/physical.py --self-test all rxeq_top build/rxeq_top/final/rxeq_top.def \
     --lef build/rxeq_lane/final/rxeq_lane.lef --record build/rxeq_top/6_place.chains.tsv
 check scan make check-scan THREADS="$THREADS"
+check scan-check-fails bash tests/scan/run.sh --self-test build/rxeq_lane/final/rxeq_lane.v build/rxeq_lane/6_place.chains.tsv
 check flat-timing make check-flat THREADS="$THREADS"
 collect layout-top "$layout_top_job"
 

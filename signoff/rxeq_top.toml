@@ -51,10 +51,10 @@ output_ns = [0.0, 2.5]
 
 # Scan chains are stitched in the layout, after synthesis.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "rxeq_lane/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop but the synchronizers for a scan flop and stitches the chains by location, through the top's own flops and then the partitions' chains; scan_en holds them in functional mode"
+reason = "the layout swaps every flop but the synchronizers for a scan flop and stitches the chains by location, through the top's own flops and then the partitions' chains; scan_en holds them in functional mode, where a partition reads its scan inputs nowhere, so they are held too"
 
 # STATIC IR
 # The chip's M9 supply straps cross the top's M8 straps on a 43.2 um pitch, so

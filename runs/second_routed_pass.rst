@@ -1,0 +1,67 @@
+Second routed pass and full sign-off
+====================================
+
+L6 and T7 are the levels as the RTL freeze leaves them: chains stitched at both
+levels (the top's again after its placement by unit), the partition padding its
+own lane inputs for hold, the lane inputs timed from one reference, the top's
+scan ports untimed in func, and the top's grid strengthened at the 64x64 SRAMs
+and on M8. Both ran through the whole sign-off command, the partition first.
+
+What changed from the first pass, and why:
+
+* Gate-level runs from all-ones and random starts counted one stray ring byte
+  at start-up. The RTL did the same from the same starts: with ``rgrst_n`` low
+  from time zero the synchronizer sees no falling edge on its clear, so
+  ``ring_out_valid`` may be high for one cycle. The specification now leaves
+  the outputs undefined until the reset has been low at two rising edges, and
+  the bench waits for that.
+* Sign-off's ``sdc`` check read the lane inputs' maximum against the ``rclk``
+  pin once the minimum moved there:
+
+  .. code-block:: text
+
+     fail input_delay/func: lane_data[0], ... and 237 more: [-0.1688, 0.4612] ns
+          against the mean clock arrival at SS (min at most 0, max at least 0.63)
+
+  Both delays now count from the pin, and the maximum adds the tree's mean
+  latency at the slow corner.
+* At the top, the stitched chains feed the partitions' scan inputs from the
+  top's own flops, where synthesis feeds them from the ports. The comparison
+  with synthesis holds those pins with ``scan_en``.
+* The first top's static drop was 4.96% at the 64x64 SRAMs and up to 2.3% in
+  the band:
+
+  .. code-block:: text
+
+     fail drop/VDD: 4.964 % (at most 2), 34.7 mV at u_train.g_lane[1].u_wbank.u_sram.u_macro
+
+  The SRAMs draw their current at their centres and the band's M5 straps cross
+  a 64x64 macro once or twice a rail, so those macros got M5 straps of their
+  own on every M4 bar. M8 now stands every 10.8 um, which gives each rail 23
+  straps for the chip's M9 crossings to feed.
+
+Figures of the project's checks on these layouts (``make checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func, slow
+     - setup +12.0 ps, hold +23.4 ps
+   * - flat timing, func, fast
+     - setup +214.9 ps, hold +10.9 ps
+   * - flat timing, shift, slow
+     - setup +171.0 ps, hold +23.4 ps
+   * - ``cclk`` insertion and skew over all leaves
+     - 332 and 42 ps slow, 204 and 29 ps fast (limits 650 and 120)
+   * - ``rclkN`` insertion and skew
+     - 189 and 8 ps slow (limits 380 and 60)
+   * - Gray pointers
+     - 124.1 ps worst bit, 27.7 ps spread, slow (limits 450 and 70)
+   * - equivalence with the RTL
+     - both levels proved (49 s and 166 s)
+   * - utilization at placement
+     - 71.7% partition, 66.6% band
+   * - SLVT share, routed
+     - 12.1% partition
