@@ -805,7 +805,7 @@ multiplexers), which came after that count.
 
    * - item
      - estimate
-     - at RTL freeze (run L5)
+     - at RTL freeze (run L6)
    * - cells
      - 75,000
      - 56,373 at synthesis
@@ -830,13 +830,13 @@ multiplexers), which came after that count.
 
    * - item
      - estimate
-     - at RTL freeze (run T6)
+     - at RTL freeze (run T7)
    * - cells
      - 50,000
-     - 70,486 at synthesis
+     - 70,214 at synthesis
    * - cell area
      - 7,500 um2
-     - 12,906 um2 placed
+     - 12,899 um2 placed
    * - tap cells
      - 117 um2 (about 4,000)
      - 115 um2
@@ -859,8 +859,8 @@ partitions on a pitch of 93.312 um (54 times 1.728 um, the partition's
 2 x 5.184 + 3 x 93.312 + 84.672 = 374.976 um. Its height is the 5.400 um
 south strip, the partition's 168.480 um and the 75.6 um band: 249.480 um.
 374.976 x 249.480 um = 93,549.0 um2. The band was sized for 66% from the
-top's first synthesis and holds the routed top at 69% once the clock tree and
-hold repair are in. The aspect ratio is 1.50 to 1, against the architecture's
+top's first synthesis and holds the routed top at 70.5% once the clock tree
+and hold repair are in. The aspect ratio is 1.50 to 1, against the architecture's
 1.7 to 1, because the top synthesizes to more than twice the cells first
 estimated.
 
