@@ -131,6 +131,28 @@ the record names sign-off). Hold is the worst over both corners.
      - 56,373
      - 71.7% placed
      - :doc:`first_routed_pass`
+   * - L6
+     - ``rxeq_lane``
+     - routed, full sign-off
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`second_routed_pass`
+   * - T7
+     - ``rxeq_top``
+     - routed, full sign-off
+     - T7_SETUP
+     - 0
+     - T7_HOLD
+     - 0
+     - 0
+     - 70,214
+     - 66.6% placed
+     - :doc:`second_routed_pass`
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
 top, as the plan defines it.
