@@ -47,7 +47,10 @@ collect() {
     wait "$2"
     check "$name" bash -c "cat $LOGS/$name.run.log; test \"\$(cat $LOGS/$name.rc)\" = 0 && tail -n 1 $LOGS/$name.run.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 }
-background function-top signoff run signoff/rxeq_top.toml --only lock,design,bench,coverage,mutants --out build/ci-top-function
+# Sign-off runs share the machine's memory, so each gets a few cores, and the
+# top's routed layout is judged last, with nothing else running.
+background function-top signoff run signoff/rxeq_top.toml -j 4 --only lock,design,bench,coverage,mutants \
+    --out build/ci-top-function
 function_job=$!
 
 check ppm bash tests/ppm/run.sh
@@ -64,7 +67,7 @@ check flow-lane make lane-all lane-handoff THREADS="$THREADS"
 check early-lane signoff_ok signoff/rxeq_lane.toml --early build/rxeq_lane/6_place.def --out build/ci-lane-early
 check floorplan-lane python3 scripts/check_floorplan.py rxeq_lane build/rxeq_lane/6_place.def
 check floorplan-check-fails-lane python3 scripts/check_floorplan.py --self-test rxeq_lane build/rxeq_lane/6_place.def
-background layout-lane signoff run signoff/rxeq_lane.toml --only "$LAYOUT_CHECKS" --out build/ci-lane-layout
+background layout-lane signoff run signoff/rxeq_lane.toml -j 4 --only "$LAYOUT_CHECKS" --out build/ci-lane-layout
 layout_lane_job=$!
 check physical-lane make check-lane THREADS="$THREADS"
 check physical-check-fails-lane python3 scripts/physical.py --self-test all rxeq_lane build/rxeq_lane/final/rxeq_lane.def \
@@ -75,17 +78,14 @@ check early-top signoff_ok signoff/rxeq_top.toml --early build/rxeq_top/6_place.
 check floorplan-top python3 scripts/check_floorplan.py rxeq_top build/rxeq_top/6_place.def
 check floorplan-check-fails-top python3 scripts/check_floorplan.py --self-test rxeq_top build/rxeq_top/6_place.def
 collect layout-lane "$layout_lane_job"
-background layout-top signoff run signoff/rxeq_top.toml --only "$LAYOUT_CHECKS" --out build/ci-top-layout
-layout_top_job=$!
 check physical-top make check-top THREADS="$THREADS"
 check physical-check-fails-top python3 scripts/physical.py --self-test all rxeq_top build/rxeq_top/final/rxeq_top.def \
     --lef build/rxeq_lane/final/rxeq_lane.lef --record build/rxeq_top/6_place.chains.tsv
 check scan make check-scan THREADS="$THREADS"
 check scan-check-fails bash tests/scan/run.sh --self-test build/rxeq_lane/final/rxeq_lane.v build/rxeq_lane/6_place.chains.tsv
 check flat-timing make check-flat THREADS="$THREADS"
-collect layout-top "$layout_top_job"
-
 collect function-top "$function_job"
+check layout-top signoff_ok signoff/rxeq_top.toml -j 8 --only "$LAYOUT_CHECKS" --out build/ci-top-layout
 
 echo
 for name in "${failures[@]}"; do
