@@ -44,6 +44,21 @@ name = "ring_in_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 
+# Scan ports: the tester gets half of the shift period on each side
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "ring_out_*"
 modes = ["shift"]
