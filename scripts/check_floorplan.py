@@ -154,6 +154,8 @@ def judge(level, layout, settings, sizes):
     # PLACEMENT AND AREAS
     unknown = sorted({master for _, master, *_ in layout["components"] if master not in sizes})
     result.check(not unknown, f"every master has a size ({len(unknown)} unknown: {' '.join(unknown[:5])})")
+    if unknown:
+        return result
     unplaced = [name for name, _, x, *_ in layout["components"] if x is None]
     result.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
     if not layout["rows"]:
@@ -296,8 +298,12 @@ def judge(level, layout, settings, sizes):
 
 def load(level, def_path):
     settings = read_settings(f"flow/{level}/config.tcl")
-    lefs = PLATFORM_LEFS + ([os.environ.get("LANE_LEF", "build/rxeq_lane/rxeq_lane.lef")] if level == "rxeq_top" else [])
-    sizes = read_lef_sizes([path for path in lefs if os.path.exists(path)])
+    lefs = PLATFORM_LEFS + ([os.environ.get("LANE_LEF", "build/rxeq_lane/final/rxeq_lane.lef")] if level == "rxeq_top" else [])
+    missing = [path for path in lefs if not os.path.exists(path)]
+    if missing:
+        # A view that can't be read is a failure, never a skipped size.
+        sys.exit(f"FAIL  missing LEF: {' '.join(missing)}")
+    sizes = read_lef_sizes(lefs)
     with open(def_path) as handle:
         text = handle.read()
     return text, settings, sizes
