@@ -145,9 +145,9 @@ the record names sign-off). Hold is the worst over both corners.
    * - T7
      - ``rxeq_top``
      - routed, full sign-off
-     - T7_SETUP
+     - +17.2 (sign-off)
      - 0
-     - T7_HOLD
+     - +11.9 (sign-off)
      - 0
      - 0
      - 70,214

@@ -64,4 +64,39 @@ Figures of the project's checks on these layouts (``make checks``):
    * - utilization at placement
      - 71.7% partition, 66.6% band
    * - SLVT share, routed
-     - 12.1% partition
+     - 12.1% partition, 14.1% top
+
+Sign-off runs:
+
+* L6, the whole command on the partition: ``SIGNOFF OPEN rxeq_lane: 26
+  passed; open: mutants``, setup +21.1 ps and hold +9.3 ps (``signoff.csv``).
+* T7, the whole command on the top: ``SIGNOFF FAIL rxeq_top: 25 passed;
+  failed: ir, sdc, levels; open: mutants``, setup +17.2 ps and hold +11.9 ps.
+  ``sdc`` failed because the configuration gave the top's scan ports no
+  budget. Commit ``482bd17`` gives them half of the shift period on each side,
+  as the constraints do, and ``sdc`` then passed 25 of 25 items in the CI
+  trial. ``levels`` read a partition run that had not finished, and it was not
+  run again. ``ir`` is open in ``signoff/pending``.
+* CI trial, ``make ci`` on a clean clone of ``482bd17`` with an empty HOME:
+  1 h 59 min, 23 passed and 2 failed. The floorplan check looked for the
+  partition's LEF where the placed flow used to leave it, and commit
+  ``781a290`` mends that. The top's layout checks gave the same slack as T7,
+  and ``--only ir`` the same drop to the last digit:
+
+  .. code-block:: text
+
+     fail drop/VDD: 2.0861 % (at most 2), 14.6 mV at u_train.g_lane[2].u_wbank.u_sram.u_macro (222.772, 234.144)
+     fail drop/VSS: 2.447 % (at most 2), 17.1 mV at u_train.g_lane[2].u_wbank.u_sram.u_macro (222.772, 234.144)
+
+  The partition's static drop on that build was 0.70% (4.9 mV; limit 1%).
+
+Where the top's drop comes from, read off sign-off's current file for VSS
+near the worst SRAM: the band's cells drop 2.5 mV at the band's foot and 6 to
+9 mV along its north edge. Around each 64x64 SRAM, about 1.4 mA runs along
+each band M6 strap (0.288 um wide, 0.38 ohm a square) to M7 straps up to
+10.8 um away, and 2 mA runs along the 1.6 um M8 straps (0.4 ohm a square)
+from feed points up to 13 um away. The next grid gives those SRAMs M6 straps
+every 1.08 um and M7 straps every 2.16 um of their own, and gives each rail a
+1.7 um M8 strap every 5.4 um. That grid was routed clean once, with setup
++18.7 ps and hold +11.9 ps by the flow's own report, but it has not been judged
+by sign-off and is not in this commit.
