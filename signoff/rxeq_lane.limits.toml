@@ -46,3 +46,9 @@ name = "rgclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
+
+# Outline at RTL freeze: the partition's cells at 72% give 14,265.5 um2; the
+# bound allows 1% for row and pitch snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 14400

@@ -92,3 +92,9 @@ min = 20
 figure = "bench_idle_cycle_pct"
 min = 5.4
 max = 5.8
+
+# Outline at RTL freeze: the top's cells at 66% and four partitions at 72%
+# give 93,549 um2; the bound allows 1% for row and pitch snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 94500
