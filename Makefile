@@ -286,6 +286,12 @@ doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/9_final.png
 	@mkdir -p doc/images
 	convert $< -resize 240x $@
 
+# STATIC-IR FEED POINTS
+# The sign-off configuration's supply sources follow the top's M8 straps.
+.PHONY: top-feed
+top-feed: $(top_DIR)/4_pdn.def
+	$(PYTHON) flow/scripts/feed_points.py $< --settings $(top_SETTINGS) --toml signoff/rxeq_top.toml
+
 .PHONY: pictures ci
 pictures: doc/images/rxeq_top.png doc/images/rxeq_lane.png
 

@@ -74,6 +74,7 @@ check physical-check-fails-lane python3 scripts/physical.py --self-test all rxeq
     --record build/rxeq_lane/6_place.chains.tsv
 
 check flow-top make top-all top-handoff THREADS="$THREADS"
+check feed-points bash -c 'make top-feed && git diff --exit-code --stat -- signoff/rxeq_top.toml'
 check early-top signoff_ok signoff/rxeq_top.toml --early build/rxeq_top/6_place.def --out build/ci-top-early
 check floorplan-top python3 scripts/check_floorplan.py rxeq_top build/rxeq_top/6_place.def
 check floorplan-check-fails-top python3 scripts/check_floorplan.py --self-test rxeq_top build/rxeq_top/6_place.def

@@ -10,10 +10,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # TOP STRAPS
 # M7 runs north to south over the partitions and lands on their M6 supply pins. M8
 # ties the M7 straps across the die and carries the chip's supply pins. The chip
-# feeds M8 where its own M9 straps cross, so M8 stands every 10.8 um to bring
-# those points close to the band's cells.
+# feeds M8 where its own M9 straps cross, so each rail has a wide M8 strap every
+# 5.4 um, which carries the weight banks' current to those crossings.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -31,10 +31,15 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name srams -macro -cells {fakeram_256x64} -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid srams -layers {M4 M5}
 
-# The 64x64 macros draw their current at their centres, and the band's M5
-# straps cross one only once or twice a rail: the first routed top dropped
-# 4.96% there. Their own M5 straps land on every M4 bar and join the band's M6.
+# The 64x64 macros draw their current at their centres. Band straps alone
+# carried it along 0.288 um M6 to M7 up to 10.8 um away, and the routed top
+# dropped 2.45% there. Their own M5, M6 and M7 straps spread it over every M4
+# bar and up to the M8 straps above.
 define_pdn_grid -name regfiles -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width 0.16 -spacing 0.38 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M7 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch {0.1 0.1}
