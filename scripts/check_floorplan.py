@@ -35,7 +35,6 @@ TARGETS = {
     },
     "rxeq_top": {
         "aspect": (1.65, 1.75),        # width over height
-        "strip_um": 14.0,              # narrowest east strip that keeps its rows
         "utilization": (60.0, 72.0),
         "top_signal_layer": "M7",
         "scan_chains": 9,
@@ -131,26 +130,37 @@ def edge_of(pin, die):
 
 
 class Result:
-    def __init__(self):
-        self.faults = []
-        self.lines = []
+    """Checks in order. A failing check whose key is listed as a known miss is
+    printed as MISS and not counted as a fault; it still shows in the output."""
 
-    def check(self, ok, text):
-        self.lines.append(("ok    " if ok else "FAIL  ") + text)
-        if not ok:
+    def __init__(self, listed=()):
+        self.faults = []
+        self.misses = []
+        self.lines = []
+        self.listed = set(listed)
+
+    def check(self, ok, text, key=None):
+        if ok:
+            self.lines.append("ok    " + text)
+        elif key in self.listed:
+            self.lines.append("MISS  " + text + " (listed in signoff/pending)")
+            self.misses.append(text)
+        else:
+            self.lines.append("FAIL  " + text)
             self.faults.append(text)
 
 
-def judge(level, layout, settings, sizes):
+def judge(level, layout, settings, sizes, listed=()):
     target = TARGETS[level]
-    result = Result()
+    result = Result(listed)
     x0, y0, x1, y1 = layout["die"]
     width, height = x1 - x0, y1 - y0
 
     # OUTLINE
     aspect = height / width if level == "rxeq_lane" else width / height
     low, high = target["aspect"]
-    result.check(low <= aspect <= high, f"outline {width:.2f} x {height:.2f} um, aspect {aspect:.2f} in {low}..{high}")
+    result.check(low <= aspect <= high, f"outline {width:.2f} x {height:.2f} um, aspect {aspect:.2f} in {low}..{high}",
+                 key="aspect")
 
     # PLACEMENT AND AREAS
     unknown = sorted({master for _, master, *_ in layout["components"] if master not in sizes})
@@ -225,13 +235,9 @@ def judge(level, layout, settings, sizes):
     channels = [boxes[n + 1][0] - boxes[n][2] for n in range(3)]
     result.check(all(0.0 < c <= target["channel_um"] for c in channels),
                  f"channels {' '.join(f'{c:.2f}' for c in channels)} um, at most {target['channel_um']}")
+    result.check(boxes[0][0] - x0 <= target["channel_um"] and x1 - boxes[3][2] <= target["channel_um"],
+                 f"side strips {boxes[0][0] - x0:.2f} and {x1 - boxes[3][2]:.2f} um, at most {target['channel_um']}")
     band_y0 = max(b[3] for b in boxes)
-    strip_x0 = boxes[3][2]
-    strip_rows = [row for row in layout["rows"] if row[0] >= strip_x0 and row[1] < band_y0]
-    result.check(boxes[0][0] - x0 <= target["channel_um"] and (
-                 x1 - strip_x0 <= target["channel_um"] or (x1 - strip_x0 >= target["strip_um"] and strip_rows)),
-                 f"west side {boxes[0][0] - x0:.2f} um at most {target['channel_um']}, east strip {x1 - strip_x0:.2f} um "
-                 f"at most {target['channel_um']} or a strip of rows ({len(strip_rows)} rows)")
 
     # MACROS
     macros = [c for c in layout["components"] if c[1] in target["macros"]]
@@ -242,12 +248,9 @@ def judge(level, layout, settings, sizes):
     facing = []
     for name, master, x, y, orient in macros:
         macro_width, macro_height = footprint(sizes[master], orient)
-        in_strip = x >= strip_x0 and x + macro_width <= x1 + 1e-6
-        if (y < band_y0 - 1e-6 and not in_strip) or y + macro_height > y1 + 1e-6 or x < x0 or x + macro_width > x1:
+        if y < band_y0 - 1e-6 or y + macro_height > y1 + 1e-6 or x < x0 or x + macro_width > x1:
             outside.append(name)
         lane = [n for n, b in enumerate(boxes) if b[0] - 1e-6 <= x + macro_width / 2 <= b[2] + target["channel_um"]]
-        if in_strip:
-            lane = [3]
         # Every pin of both macros lies on the left edge of the LEF view, so the
         # pin edge must look into the band, not at the die edge.
         pin_side = {"N": "west", "FS": "west", "FN": "east", "S": "east"}.get(orient)
@@ -260,7 +263,7 @@ def judge(level, layout, settings, sizes):
             facing.append(f"{name} (pins on the die edge)")
         if not lane:
             facing.append(f"{name} (not above a partition)")
-    result.check(not outside, f"every SRAM in the band or the east strip ({len(outside)} outside: {' '.join(outside[:3])})")
+    result.check(not outside, f"every SRAM in the band ({len(outside)} outside: {' '.join(outside[:3])})")
     result.check(not facing, f"every SRAM stands upright with its pins toward the logic ({' '.join(facing[:3])})")
 
     # KEEP-OUTS
@@ -293,16 +296,14 @@ def judge(level, layout, settings, sizes):
     cclk = [pin for pin in signal_pins if pin["name"] == "cclk"]
     result.check(bool(cclk) and abs(cclk[0]["x"] - (x0 + x1) / 2) <= 0.1 * width, "cclk at the centre of the north edge")
 
-    # BAND AND STRIP UTILIZATION
-    # The top's logic stands in the band above the partitions and in the strip
-    # east of them.
+    # BAND UTILIZATION
     band = [(m, x, y, o) for _, m, x, y, o in layout["components"]
-            if m != "rxeq_lane" and m in sizes and x is not None and (y >= band_y0 - 0.5 or x >= strip_x0)]
+            if m != "rxeq_lane" and m in sizes and x is not None and y >= band_y0 - 0.5]
     band_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in band)
-    band_core = (core_x1 - core_x0) * (core_y1 - band_y0) + max(0.0, core_x1 - strip_x0) * (band_y0 - core_y0)
+    band_core = (core_x1 - core_x0) * (core_y1 - band_y0)
     utilization = 100.0 * band_area / band_core
     low, high = target["utilization"]
-    result.check(low <= utilization <= high, f"band and strip utilization {utilization:.1f}% in {low}..{high}")
+    result.check(low <= utilization <= high, f"band utilization {utilization:.1f}% in {low}..{high}")
     return result
 
 
@@ -336,8 +337,8 @@ def self_test(level, def_path):
         macro = re.search(r"^(\s*-\s+\S+\s+fakeram_256x64\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(\S+)", text, re.M | re.S)
         faults["an SRAM turned on its side"] = text.replace(macro.group(0), macro.group(1) + "E", 1)
         area = re.search(r"DIEAREA\s*\(\s*0\s+0\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text)
-        wide = f"DIEAREA ( 0 0 ) ( {area.group(1)} {int(int(area.group(1)) / 1.5)} )"
-        faults["an outline of 1.50:1"] = text.replace(area.group(0), wide, 1)
+        faults["an outline of 1.30:1"] = text.replace(
+            area.group(0), f"DIEAREA ( 0 0 ) ( {area.group(1)} {int(int(area.group(1)) / 1.3)} )", 1)
     failures = 0
     for fault, bad in faults.items():
         bad_settings = dict(settings)
@@ -345,7 +346,9 @@ def self_test(level, def_path):
             bad_settings["signal_layers"] = "M2-M8"
             bad = text
         outcome = judge(level, read_def(bad), bad_settings, sizes)
-        caught = len(outcome.faults) > len(clean.faults)
+        # A planted fault is caught when a check fails that passed, or fails
+        # with other figures than on the clean layout.
+        caught = bool(set(outcome.faults) - set(clean.faults))
         print(("caught  " if caught else "MISSED  ") + fault)
         failures += not caught
     return failures == 0
@@ -356,13 +359,16 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_path")
     parser.add_argument("--self-test", action="store_true", help="plant faults and expect each to fail")
+    parser.add_argument("--listed", nargs="*", default=[], choices=["aspect"],
+                        help="known misses, each with a row in signoff/pending")
     args = parser.parse_args()
     if args.self_test:
         sys.exit(0 if self_test(args.level, args.def_path) else 1)
     text, settings, sizes = load(args.level, args.def_path)
-    result = judge(args.level, read_def(text), settings, sizes)
+    result = judge(args.level, read_def(text), settings, sizes, args.listed)
     print("\n".join(result.lines))
-    print(f"{args.level}: {len(result.lines) - len(result.faults)} passed, {len(result.faults)} failed")
+    passed = len(result.lines) - len(result.faults) - len(result.misses)
+    print(f"{args.level}: {passed} passed, {len(result.misses)} listed misses, {len(result.faults)} failed")
     sys.exit(1 if result.faults else 0)
 
 

@@ -9,10 +9,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 # FLOORPLAN
 # The die follows from the partition's abstract. The four copies stand in a row
 # on one pitch, a multiple of the site and of the M1, M3, M5 and M7 pitches
-# (1.728 um), with channels of 8 to 10 um. The band above them and a strip east
-# of them hold the top's logic and SRAMs. The top's 70,000 cells and SRAMs fill
-# band and strip to about 66%, and the strip's width brings the outline to
-# 1.7:1, so the band is 61.6 um tall, above the 44 um that the capture banks need.
+# (1.728 um), with channels of 8 to 10 um, and the band above them holds the
+# top's logic and SRAMs. The band height follows the top's first synthesis:
+# 65,000 cells, which take 11,800 um2 with their port buffers, 12,400 um2 with
+# the clock tree and repair, and 6,550 um2 of SRAMs over a core of 385 um give
+# a band of 75.6 um at 66%.
 set lane_abstract [lsearch -inline -glob $::env(CELL_LEFS) *rxeq_lane*.lef]
 if {$lane_abstract eq ""} { error "no abstract of rxeq_lane among the LEF files" }
 set lef_handle [open $lane_abstract]
@@ -23,10 +24,9 @@ close $lef_handle
 set lane_pitch [expr {ceil(($lane_width + 8.0) / 1.728 - 1e-6) * 1.728}]
 set lane_side 5.184
 set lane_south 5.4
-set east_strip 27.648
-set band_height 61.56
+set band_height 75.6
 set core_margin 1.08
-set die_width [expr {$lane_side + 3 * $lane_pitch + $lane_width + $east_strip}]
+set die_width [expr {2 * $lane_side + 3 * $lane_pitch + $lane_width}]
 set die_height [expr {$lane_south + $lane_height + $band_height}]
 set target_utilization 66
 set aspect_ratio 1.7
@@ -34,7 +34,7 @@ set capture_channel 19.008
 set row_halo 2.0
 
 # The chip's M9 supply straps run north to south on a 43.2 um pitch from
-# x = 16.2 um. Each weight bank stands with its centre under one of them.
+# x = 16.2 um. The weight banks stand under them where they can.
 set feed_pitch 43.2
 set feed_offset 16.2
 set floorplan_scripts {flow/rxeq_top/floorplan.tcl}

@@ -43,105 +43,76 @@ foreach lane $lanes {
 # Each lane's two capture banks face each other across a channel that holds the
 # capture writer and their hold buffers. The weight bank stands back to back with
 # the inner capture bank and faces the lane's logic. Lanes 0 and 1 keep their
-# macros at the west end of the band and lanes 2 and 3 at the east end, which
-# leaves the middle of the band to the backpropagation engine.
-#
-# A weight bank draws 3 mW at its centre over 234 um2, the densest load in the
-# band, so each stands with its centre under one of the chip's M9 straps, where
-# the supply enters the block. The west lanes take the first such strap east
-# of their western neighbour and the east lanes the first west of their eastern
-# neighbour, with room for both macros' hold buffers between them.
+# macros on the west side of their column and lanes 2 and 3 on the east side,
+# which leaves the middle of the band to the backpropagation engine.
 set macro_grid 0.432                            ;# site and M5 pitch
 set back_gap 0.864
-set group_gap 12.0
 set macro_top [snap_down $core_top 0.192]
 set captures [insts_of fakeram_256x64]
 set weights [insts_of fakeregfile_64x64]
+set groups {}
 if {[llength $captures] != 8 || [llength $weights] != 4} {
     error "expected 8 capture and 4 weight banks, found [llength $captures] and [llength $weights]"
 }
-set capture_width [microns [[[lindex $captures 0] getMaster] getWidth]]
-set capture_height [microns [[[lindex $captures 0] getMaster] getHeight]]
-set weight_width [microns [[[lindex $weights 0] getMaster] getWidth]]
-set weight_height [microns [[[lindex $weights 0] getMaster] getHeight]]
-set capture_y [snap_down [expr {$macro_top - $capture_height}] 0.192]
-set weight_y [snap_down [expr {$macro_top - $weight_height}] 0.192]
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
 
-proc lane_macros {n} {
-    set lane_captures [lmap inst $::captures { if {[lane_of $inst] != $n} continue; set inst }]
-    set lane_weight [lmap inst $::weights { if {[lane_of $inst] != $n} continue; set inst }]
+foreach lane $lanes {
+    set n [lane_of $lane]
+    set lane_captures [lmap inst $captures { if {[lane_of $inst] != $n} continue; set inst }]
+    set lane_weight [lmap inst $weights { if {[lane_of $inst] != $n} continue; set inst }]
     if {[llength $lane_captures] != 2 || [llength $lane_weight] != 1} { error "lane $n: expected two capture banks and one weight bank" }
-    return [concat $lane_captures $lane_weight]
+    lassign $lane_captures outer inner
+    set capture_width [microns [[$outer getMaster] getWidth]]
+    set capture_height [microns [[$outer getMaster] getHeight]]
+    set weight_width [microns [[$lane_weight getMaster] getWidth]]
+    set weight_height [microns [[$lane_weight getMaster] getHeight]]
+    set capture_y [snap_down [expr {$macro_top - $capture_height}] 0.192]
+    set weight_y [snap_down [expr {$macro_top - $weight_height}] 0.192]
+    set lane_x [microns [lindex [$lane getLocation] 0]]
+
+    # MY puts the pins, which the macros carry on their left edge, on the east side.
+    if {$n < 2} {
+        set start [expr {$n == 0 ? [microns [$core xMin]] : $lane_x - $channel / 2}]
+        set outer_x [snap_up $start $macro_grid]
+        set inner_x [snap_up [expr {$outer_x + $capture_width + $::capture_channel}] $macro_grid]
+        set weight_x [snap_up [expr {$inner_x + $capture_width + $back_gap}] $macro_grid]
+        set faces {MY R0 MY}
+    } else {
+        set end [expr {$n == 3 ? [microns [$core xMax]] : $lane_x + $lane_width + $channel / 2}]
+        set outer_x [snap_down [expr {$end - $capture_width}] $macro_grid]
+        set inner_x [snap_down [expr {$outer_x - $::capture_channel - $capture_width}] $macro_grid]
+        set weight_x [snap_down [expr {$inner_x - $back_gap - $weight_width}] $macro_grid]
+        set faces {R0 MY R0}
+    }
+    # A weight bank draws 3 mW at its centre over 234 um2, the densest load in
+    # the band. The lane's macros move together until that centre lies under
+    # the nearest of the chip's M9 straps, where the supply enters the block,
+    # if they then stay in the core and clear of the lanes placed before.
+    set centre [expr {$weight_x + $weight_width / 2}]
+    set index [expr {round(($centre - $::feed_offset) / $::feed_pitch)}]
+    set shift [expr {round(($::feed_offset + $index * $::feed_pitch - $centre) / $macro_grid) * $macro_grid}]
+    set left [expr {min($outer_x, $weight_x) + $shift}]
+    set right [expr {max($outer_x, $weight_x) + ($n < 2 ? $weight_width : $capture_width) + $shift}]
+    set fits [expr {$left >= [microns [$core xMin]] && $right <= [microns [$core xMax]]}]
+    foreach other $groups {
+        lassign $other other_left other_right
+        if {$left < $other_right && $other_left < $right} { set fits 0 }
+    }
+    if {!$fits} {
+        set left [expr {$left - $shift}]
+        set right [expr {$right - $shift}]
+        set shift 0.0
+    }
+    set outer_x [expr {$outer_x + $shift}]
+    set inner_x [expr {$inner_x + $shift}]
+    set weight_x [expr {$weight_x + $shift}]
+    lappend groups [list $left $right]
+    puts [format "lane %d: macros %.3f to %.3f um, weight bank centre %.3f um, moved %.3f um" \
+        $n $left $right [expr {$weight_x + $weight_width / 2}] $shift]
+
+    place_macro -macro_name [$outer getName] -location [list $outer_x $capture_y] -orientation [lindex $faces 0]
+    place_macro -macro_name [$inner getName] -location [list $inner_x $capture_y] -orientation [lindex $faces 1]
+    place_macro -macro_name [$lane_weight getName] -location [list $weight_x $weight_y] -orientation [lindex $faces 2]
 }
-
-proc feed_strap {index} { expr {$::feed_offset + $index * $::feed_pitch} }
-
-# The span of a lane's row of macros from its weight bank's centre.
-set half_weight [expr {$weight_width / 2}]
-set group_reach [expr {$half_weight + $back_gap + 2 * $capture_width + $::capture_channel}]
-
-# STRIP EAST OF THE ROW
-# The last lane's capture banks stand one above the other at the core's east
-# edge, the upper one in the band and the lower one in the strip beside
-# u_lane3, both with their pins toward the partition. The capture writer sits
-# between the banks and the partition's north-east corner, where its capture
-# pins are. The gap to the partition is too narrow for rows, so the lower bank's
-# hold buffers stand above and below it.
-set last_lane [lindex $lanes end]
-set n [lane_of $last_lane]
-lassign [lane_macros $n] outer inner weight
-set strip [expr {$core_right - [microns [[$last_lane getBBox] xMax]]}]
-if {$strip < $capture_width + 2 * $::row_halo + 4.0} { error "the strip east of the partitions is too narrow for a capture bank" }
-set stack_x [snap_down [expr {$core_right - $capture_width}] $macro_grid]
-set index [expr {int(floor(($stack_x - $group_gap - $half_weight - $::feed_offset) / $::feed_pitch))}]
-set centre [feed_strap $index]
-place_macro -macro_name [$outer getName] -location [list $stack_x $capture_y] -orientation R0
-place_macro -macro_name [$inner getName] -location [list $stack_x [snap_down [expr {$capture_y - 2 * $::row_halo - $capture_height}] 0.192]] -orientation R0
-place_macro -macro_name [$weight getName] -location [list [snap_down [expr {$centre - $half_weight}] $macro_grid] $weight_y] -orientation R0
-puts [format "lane %d: capture banks stacked at x = %.3f um, weight bank centre %.1f um" $n $stack_x $centre]
-set east_limit [expr {$centre - $half_weight - $group_gap}]
-
-# EAST LANES, FROM EAST TO WEST
-# Weight bank, inner capture bank, channel, outer capture bank from west to east.
-foreach lane [lreverse [lrange $lanes 2 end-1]] {
-    set n [lane_of $lane]
-    lassign [lane_macros $n] outer inner weight
-    set index [expr {int(floor(($east_limit - $group_reach - $::feed_offset) / $::feed_pitch))}]
-    set centre [feed_strap $index]
-    set weight_x [snap_down [expr {$centre - $half_weight}] $macro_grid]
-    set inner_x [snap_up [expr {$weight_x + $weight_width + $back_gap}] $macro_grid]
-    set outer_x [snap_up [expr {$inner_x + $capture_width + $::capture_channel}] $macro_grid]
-    place_macro -macro_name [$weight getName] -location [list $weight_x $weight_y] -orientation R0
-    place_macro -macro_name [$inner getName] -location [list $inner_x $capture_y] -orientation MY
-    place_macro -macro_name [$outer getName] -location [list $outer_x $capture_y] -orientation R0
-    if {$outer_x + $capture_width > $east_limit} { error "lane $n: macros reach past [format %.3f $east_limit] um" }
-    puts [format "lane %d: macros %.3f to %.3f um, weight bank centre %.1f um" $n $weight_x [expr {$outer_x + $capture_width}] $centre]
-    set east_limit [expr {$weight_x - $group_gap}]
-}
-
-# WEST LANES, FROM WEST TO EAST
-# Outer capture bank, channel, inner capture bank, weight bank from west to east.
-# MY puts the pins, which the macros carry on their left edge, on the east side.
-set west_limit $core_left
-foreach lane [lrange $lanes 0 1] {
-    set n [lane_of $lane]
-    lassign [lane_macros $n] outer inner weight
-    set index [expr {int(ceil(($west_limit + $group_reach - $::feed_offset) / $::feed_pitch))}]
-    set centre [feed_strap $index]
-    set weight_x [snap_down [expr {$centre - $half_weight}] $macro_grid]
-    set inner_x [snap_down [expr {$weight_x - $back_gap - $capture_width}] $macro_grid]
-    set outer_x [snap_down [expr {$inner_x - $::capture_channel - $capture_width}] $macro_grid]
-    if {$outer_x < $west_limit} { error "lane $n: macros reach past [format %.3f $west_limit] um" }
-    place_macro -macro_name [$outer getName] -location [list $outer_x $capture_y] -orientation MY
-    place_macro -macro_name [$inner getName] -location [list $inner_x $capture_y] -orientation R0
-    place_macro -macro_name [$weight getName] -location [list $weight_x $weight_y] -orientation MY
-    puts [format "lane %d: macros %.3f to %.3f um, weight bank centre %.1f um" $n $outer_x [expr {$weight_x + $weight_width}] $centre]
-    set west_limit [expr {$weight_x + $weight_width + $group_gap}]
-}
-if {$west_limit > $east_limit} { error "the lanes' macros overlap in the middle of the band" }
-puts [format "band middle for the engine: %.1f to %.1f um" [expr {$west_limit - $group_gap}] [expr {$east_limit + $group_gap}]]
 
 # HOLD BUFFER ROOM
 # Every SRAM input needs about five hold buffers at each corner. A soft blockage on

@@ -107,8 +107,8 @@ def main():
                                  die_height, EDGE_PIN))
 
     # EAST: RING, RING CLOCK AND TEST
-    # These sit on M4 in the strip east of u_lane3, just below the macros that
-    # stand there, where the ring master is placed.
+    # These sit between u_lane3 and the SRAMs above it, on M4, where the top has no
+    # straps and the ring master is near.
     order = ["ring_in_data", "ring_in_valid", "rgclk", "rgrst_n", "ring_out_data", "ring_out_valid",
              "scan_en", "test_mode", "scan_in", "scan_out"]
     names = [name for name, _direction in ports]
@@ -117,12 +117,10 @@ def main():
         east += sorted((p for p in names if re.fullmatch(rf"{base}(\[\d+\])?", p)),
                        key=lambda p: int(re.search(r"\[(\d+)\]", p).group(1)) if "[" in p else -1)
     band_bottom = box(lanes[3])[3]
-    strip = die_width - box(lanes[3])[2]
-    if strip < 14.0:
-        sys.exit(f"pins: the strip east of u_lane3 is {strip:.1f} um, too narrow for the ring master")
-    lower = [box(c)[1] for c in placed if c["master"] != "rxeq_lane" and box(c)[1] < band_bottom]
-    top = min(lower) - 4.0 if lower else band_bottom
-    first = top - EAST_SPACING * (len(east) - 1)
+    macro_bottom = min(box(c)[1] for c in placed if c["master"] != "rxeq_lane" and lane_of(c["name"]) == 3)
+    first = (band_bottom + macro_bottom) / 2 - EAST_SPACING * (len(east) - 1) / 2
+    if first < band_bottom - 4.0:
+        sys.exit("pins: the east pins do not fit beside the band")
     for index, name in enumerate(east):
         lines.append(command(name, horizontal, die_width, first + index * EAST_SPACING, EDGE_PIN[::-1]))
 

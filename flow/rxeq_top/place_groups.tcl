@@ -18,9 +18,6 @@ proc unit_of {name} {
     if {[regexp {^u_lane(\d)$} $name -> lane]} {
         return $lane
     }
-    if {[string match u_ring_master.* $name]} {
-        return ring
-    }
     return shared
 }
 
@@ -143,18 +140,9 @@ set core_bottom [microns [$core yMin]]
 set band_top [microns [$core yMax]]
 set band_bottom [expr {[tcl::mathfunc::max {*}[lmap part $partitions { lindex $part 4 }]] + $row_halo}]
 set strip_top [expr {[tcl::mathfunc::min {*}[lmap part $partitions { lindex $part 2 }]] - $row_halo}]
-set last [lindex $partitions end]
-set strip_left [expr {[lindex $last 3] + $row_halo}]
+set macro_bottom [expr {[tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 1 }]] - $row_halo}]
 
-# Macros in the band set its lower edge for the lanes' regions. Those that
-# stand lower, in the strip east of the partitions, set the strip's top.
-set band_macros [lmap box $macro_boxes { if {[lindex $box 1] < $band_bottom - $row_halo} continue; set box }]
-set strip_macros [lmap box $macro_boxes { if {[lindex $box 1] >= $band_bottom - $row_halo} continue; set box }]
-set macro_bottom [expr {[tcl::mathfunc::min {*}[lmap box $band_macros { lindex $box 1 }]] - $row_halo}]
-set strip_macro_bottom [expr {[llength $strip_macros] ? [tcl::mathfunc::min {*}[lmap box $strip_macros { lindex $box 1 }]] - $row_halo : $band_bottom}]
-
-# Column edges halfway across the channels. A lane's macros may stand beyond
-# its column, and its region around them follows them.
+# Column edges halfway across the channels.
 set edges [list $core_left]
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     lappend edges [expr {([lindex $left 3] + [lindex $right 1]) / 2.0}]
@@ -169,8 +157,8 @@ foreach part $partitions {
     set lane [lindex $part 0]
     set column_left [lindex $edges $lane]
     set column_right [lindex $edges [expr {$lane + 1}]]
-    set macros_left [expr {max($core_left, [tcl::mathfunc::min {*}[lmap box $lane_macros($lane) { lindex $box 0 }]] - $pin_room)}]
-    set macros_right [expr {min($core_right, [tcl::mathfunc::max {*}[lmap box $lane_macros($lane) { lindex $box 2 }]] + $pin_room)}]
+    set macros_left [expr {max($column_left, [tcl::mathfunc::min {*}[lmap box $lane_macros($lane) { lindex $box 0 }]] - $pin_room)}]
+    set macros_right [expr {min($column_right, [tcl::mathfunc::max {*}[lmap box $lane_macros($lane) { lindex $box 2 }]] + $pin_room)}]
     set upper [list $macros_left $macro_bottom $macros_right $band_top]
     set need [expr {$area($lane) / $lane_density}]
     set depth 0.0
@@ -202,33 +190,6 @@ foreach part $partitions {
     lappend regions [make_region lane$lane INCLUSIVE $boxes($lane) $members($lane)]
 }
 
-# The ring master's registers talk to the east ports and, through status and
-# configuration buses, to the whole band. Its region lies in the strip east of
-# the partitions, below the macros there and next to the ring ports, as deep as
-# its cells need at lane_density. The rest of the strip stays open to any cell.
-if {$strip_left < $core_right && [info exists members(ring)]} {
-    set need [expr {$area(ring) / $lane_density}]
-    set top [expr {min($strip_macro_bottom, $band_bottom)}]
-    set bottom $top
-    while {1} {
-        set ring_box [list [list $strip_left $bottom $core_right $top]]
-        if {[row_area $ring_box] >= $need || $bottom <= $core_bottom} { break }
-        set bottom [expr {$bottom - $row_height}]
-    }
-    set rows [row_area $ring_box]
-    puts [format "ring master: %d cells, %.1f um2 in %.1f um2 of rows (%.0f%%), box %s" [llength $members(ring)] \
-        $area(ring) $rows [expr {100 * $area(ring) / $rows}] [lmap v [lindex $ring_box 0] { format %.1f $v }]]
-    lappend regions [make_region ring INCLUSIVE $ring_box $members(ring)]
-
-    # Global placement otherwise fills the strip below with engine cells, 150 um
-    # from the rest of the engine, because the band is full. A blockage keeps
-    # global placement out of it and goes with the regions, since taps stand there.
-    if {$bottom > $core_bottom} {
-        set strip_blockage [odb::dbBlockage_create $block {*}[lmap value [list $strip_left $core_bottom $core_right $bottom] { dbu $value }]]
-        puts [format "strip below the ring master blocked: %.1f um2 of rows" [row_area [list [list $strip_left $core_bottom $core_right $bottom]]]]
-    }
-}
-
 # The rows below the partitions serve the buffers of the south ports only. An
 # exclusive region keeps every other cell out of them, which global placement
 # otherwise strands there, 170 um from the band, when the band fills up.
@@ -242,14 +203,13 @@ foreach bterm [$block getBTerms] {
 }
 set south [lsort -unique $south]
 puts "south rows: [llength $south] port buffers"
-lappend regions [make_region south EXCLUSIVE [list [list $core_left $core_bottom $strip_left $strip_top]] $south]
+lappend regions [make_region south EXCLUSIVE [list [list $core_left $core_bottom $core_right $strip_top]] $south]
 
 # PLACEMENT BY UNIT
 # The regions steer global placement only. They are removed before repair, so
 # that buffers and legalization are not held to them.
 global_placement -timing_driven -routability_driven -density $place_density
 foreach region $regions { odb::dbRegion_destroy $region }
-if {[info exists strip_blockage]} { odb::dbBlockage_destroy $strip_blockage }
 
 # SCAN CHAINS
 # The placement by unit moves every cell again, so the chains are stitched
