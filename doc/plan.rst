@@ -413,17 +413,29 @@ out as M6 pins. With M5 at 10.8 um the first routed partition dropped 1.14% on
 the rails between the straps (*First routed pass* in the run records). The top has the same rails and an M5 and M6 mesh at a 5.4 um pitch in the
 band. Its M7 straps (0.544 um at a 10.8 um pitch) run north to south over the
 whole die and land on the partitions' M6 pins and on the band's M6. M8 straps
-(1.6 um at a 21.6 um pitch) tie the M7 straps across the die and carry the
-supply pins to the chip. Each SRAM's M4 supply pins are joined to the M5 straps
-over the macro. These widths and pitches are the starting point, and the
-static IR analysis with the workload's activity decides them.
+(1.7 um, one of each rail every 5.4 um) tie the M7 straps across the die and
+carry the supply pins to the chip. Each SRAM's M4 supply pins are joined to the
+M5 straps over the macro.
+
+The 64x64 macros draw their current at their centres over 234 um2, the densest
+load in the band. Each gets M5 straps on every M4 bar (1.08 um pitch), M6
+straps at the same pitch and M7 straps every 2.16 um, so that its current
+spreads up to the M8 straps above it. The first routed top, with band straps
+alone over these macros, dropped 4.96% there, and 2.45% with their M5 straps
+and M8 every 10.8 um (*Second routed pass* in the run records). Each lane's
+macro group also moves until its weight bank's centre lies under one of the
+chip's M9 straps, where it still fits beside the other groups. Lanes 0 to 2
+move by 0.4, -6.0 and 9.5 um, and lane 3's bank stays 2.9 um west of its strap,
+because its group ends at the core's east edge.
 
 For the analysis each 256x64 macro draws 4 mW and each 64x64 macro 3 mW,
 44 mW in the band in all, 11 mW of it over each lane. The logic's share comes
 from the workload run. The top is not fed along every M8 strap. A chip's M9
-supply straps would cross it on a pitch of about 43 um, so each rail is fed at
-the crossings of its M8 straps with lines 43.2 um apart, nine points on each of
-its twelve straps.
+supply straps would cross it on a pitch of about 43 um, from x = 16.2 um, so
+each rail is fed at the crossings of its M8 straps with lines 43.2 um apart,
+nine points on each strap. ``flow/scripts/feed_points.py`` writes these
+points into the sign-off configuration from the built grid (``make
+top-feed``), and CI checks that they match it.
 
 Derivations
 -----------
@@ -863,6 +875,13 @@ top's first synthesis and holds the routed top at 70.5% once the clock tree
 and hold repair are in. The aspect ratio is 1.50 to 1, against the architecture's
 1.7 to 1, because the top synthesizes to more than twice the cells first
 estimated.
+
+A die of 397.440 x 235.440 um (1.69 to 1) at the same area was tried three
+ways (*Top outline at 1.7:1* in the run records). Its band is 61.6 um tall and
+a 27.6 um strip opens east of the partitions. Logic in that strip is up to
+150 um from the engine, and kept out of it, the band did not route: every
+east-west route of the top runs in the band, since the top has only M7, north
+to south, over the partitions. The outline therefore stays at 1.50 to 1.
 
 The band height is sensitive to the average cell area. Each 0.01 um2 a cell
 adds about 1.9 um of band, and the architecture's band of about 56 um

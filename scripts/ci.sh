@@ -47,8 +47,7 @@ collect() {
     wait "$2"
     check "$name" bash -c "cat $LOGS/$name.run.log; test \"\$(cat $LOGS/$name.rc)\" = 0 && tail -n 1 $LOGS/$name.run.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'"
 }
-# Sign-off runs share the machine's memory, so each gets a few cores, and the
-# top's routed layout is judged last, with nothing else running.
+# Sign-off runs share the machine's memory, so each gets a few cores.
 background function-top signoff run signoff/rxeq_top.toml -j 4 --only lock,design,bench,coverage,mutants \
     --out build/ci-top-function
 function_job=$!
@@ -74,20 +73,24 @@ check physical-check-fails-lane python3 scripts/physical.py --self-test all rxeq
     --record build/rxeq_lane/6_place.chains.tsv
 
 check flow-top make top-all top-handoff THREADS="$THREADS"
+# The routed top's sign-off checks are the longest step, so they run beside
+# the project's checks, which take four cores.
+background layout-top signoff run signoff/rxeq_top.toml -j 6 --only "$LAYOUT_CHECKS" --out build/ci-top-layout
+layout_top_job=$!
 check feed-points bash -c 'make top-feed && git diff --exit-code --stat -- signoff/rxeq_top.toml'
 check early-top signoff_ok signoff/rxeq_top.toml --early build/rxeq_top/6_place.def --out build/ci-top-early
 # The 1.50:1 outline misses the 1.65..1.75 window; signoff/pending row die_aspect.
 check floorplan-top python3 scripts/check_floorplan.py rxeq_top build/rxeq_top/6_place.def --listed aspect
 check floorplan-check-fails-top python3 scripts/check_floorplan.py --self-test rxeq_top build/rxeq_top/6_place.def
 collect layout-lane "$layout_lane_job"
-check physical-top make check-top THREADS="$THREADS"
+check physical-top make check-top THREADS=4
 check physical-check-fails-top python3 scripts/physical.py --self-test all rxeq_top build/rxeq_top/final/rxeq_top.def \
     --lef build/rxeq_lane/final/rxeq_lane.lef --record build/rxeq_top/6_place.chains.tsv
-check scan make check-scan THREADS="$THREADS"
+check scan make check-scan THREADS=4
 check scan-check-fails bash tests/scan/run.sh --self-test build/rxeq_lane/final/rxeq_lane.v build/rxeq_lane/6_place.chains.tsv
-check flat-timing make check-flat THREADS="$THREADS"
+check flat-timing make check-flat THREADS=4
 collect function-top "$function_job"
-check layout-top signoff_ok signoff/rxeq_top.toml -j 8 --only "$LAYOUT_CHECKS" --out build/ci-top-layout
+collect layout-top "$layout_top_job"
 
 echo
 for name in "${failures[@]}"; do
