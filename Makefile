@@ -247,6 +247,8 @@ check-flat: lane-handoff top-handoff
 	$(call flat-timing,func,fast,$(FAST_LIBS) $(SRAM_LIBS))
 	$(call flat-timing,shift,slow,$(SLOW_LIBS) $(SRAM_LIBS))
 	$(call flat-timing,shift,fast,$(FAST_LIBS) $(SRAM_LIBS))
+	$(PYTHON) scripts/timing/corners.py $(BUILD)/timing --mode func --corners slow fast \
+	    --output $(BUILD)/timing/func_corners.rst
 
 check-scan: lane-handoff top-handoff
 	BUILD=$(BUILD) bash tests/scan/run.sh

@@ -86,6 +86,8 @@ if {[catch {
     puts $report ""
     puts $report [format "%-8s %-8s %7s %9s %10s %9s %8s %8s %8s  %s" \
         clock part leaves buffers early_min late_max skew span limits status]
+    set clock_table [open $prefix.clock_tree.tsv w]
+    puts $clock_table "mode\tcorner\tclock\tleaves\tearly_min_ps\tlate_max_ps\tskew_ps\tstatus"
     foreach key [lsort [dict keys $figures]] {
         lassign $key name part
         dict with figures $key {
@@ -117,10 +119,15 @@ if {[catch {
             set count [expr {[dict exists $buffers $name] ? [dict get $buffers $name] : 0}]
         }
         set early_min [dict get $figures $key early_min]
+        if {$part eq "all"} {
+            puts $clock_table [format "%s\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f\t%s" $mode $corner $name \
+                [dict get $figures $key leaves] $early_min $insertion $skew $status]
+        }
         puts $report [format "%-8s %-8s %7d %9s %10.1f %9.1f %8.1f %8.1f %8s  %s" $name $part \
             [dict get $figures $key leaves] $count $early_min $insertion $skew [expr {$insertion - $early_min}] \
             $bound $status]
     }
+    close $clock_table
     foreach leaf $missing {
         puts $report "no arrival: $leaf"
     }
@@ -193,7 +200,7 @@ if {[catch {
             lappend misses "$slew_misses clock pins over their slew limit"
         }
     } else {
-        puts $report "clock slew: NOT CHECKED, constraints/rxeq_top.$mode.sdc sets no clock-path slew limit"
+        puts $report "clock slew: NOT CHECKED, $mode_sdc sets no clock-path slew limit"
     }
     close $report
 } message]} {

@@ -19,6 +19,8 @@ if {[catch {
     set misses {}
     set worst_delay 0.0
     set worst_spread 0.0
+    set bus_table [open $prefix.gray_bus.tsv w]
+    puts $bus_table "mode\tcorner\tpart\tbus\tdelay_ps\tspread_ps\tstatus"
     set report [open $prefix.gray_bus.rpt w]
     puts $report "Gray pointer crossings of rxeq_top with u_lane0 to u_lane3 from their netlists, [session_note]"
     puts $report "Delays in ps from the launching flop's clock pin to the synchronizer's D, derates included."
@@ -81,9 +83,15 @@ if {[catch {
                 set status MISS
             }
             puts $report [format "%-8s %-5s %-44s %8s %8.1f %9s  %s" u_lane$lane $bus spread "" $spread "" $status]
+            if {[tcl::mathfunc::max {*}$latest] > $delay_limit} {
+                set status MISS
+            }
+            puts $bus_table [format "%s\t%s\tu_lane%d\t%s\t%.1f\t%.1f\t%s" $mode $corner $lane $bus \
+                [tcl::mathfunc::max {*}$latest] $spread $status]
         }
     }
     close $report
+    close $bus_table
 } message]} {
     puts "gray_bus: could not run: $message"
     exit 2

@@ -13,13 +13,14 @@ set clocks [setting TIMING_CLOCKS propagated]
 set top_dir [setting TIMING_TOP_DIR build/rxeq_top/final]
 set lane_dir [setting TIMING_LANE_DIR build/rxeq_lane/final]
 set report_dir [setting TIMING_REPORTS build/timing]
+set mode_sdc [setting TIMING_SDC constraints/rxeq_top.$mode.sdc]
 set lanes {0 1 2 3}
 
 if {$mode ni {func shift}} {
     error "TIMING_MODE is '$mode', not func or shift"
 }
-if {$corner ni {slow fast}} {
-    error "TIMING_CORNER is '$corner', not slow or fast"
+if {$corner ni {slow typical fast}} {
+    error "TIMING_CORNER is '$corner', not slow, typical or fast"
 }
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 switch $parasitics {
@@ -35,7 +36,7 @@ if {![info exists ::env(TIMING_LIBS)] || [llength $::env(TIMING_LIBS)] == 0} {
 }
 set inputs [list $top_dir/rxeq_top.v $lane_dir/rxeq_lane.v \
     $top_dir/rxeq_top$spef_suffix.spef $lane_dir/rxeq_lane$spef_suffix.spef \
-    constraints/rxeq_top.$mode.sdc constraints/rxeq_lane.tcl {*}$::env(TIMING_LIBS)]
+    $mode_sdc constraints/rxeq_lane.tcl {*}$::env(TIMING_LIBS)]
 foreach input $inputs {
     if {![file readable $input]} {
         error "cannot read $input"
@@ -84,7 +85,7 @@ proc set_max_transition {args} {
     uplevel 1 [list set_max_transition_of_sdc {*}$args]
 }
 
-read_sdc constraints/rxeq_top.$mode.sdc
+read_sdc $mode_sdc
 foreach extra [setting TIMING_EXTRA_SDC ""] {
     read_sdc $extra
 }
