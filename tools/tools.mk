@@ -131,3 +131,42 @@ define equivalence
 	    PARAMETERS="$($1_PARAMETERS)" tools/eqcheck.sh $($1_DESIGN) \
 	    $($1_FINAL)/$($1_DESIGN).v $($1_DIR)/eqcheck $2
 endef
+
+# $(call handoff-sdc,MODE,CORNER,LIBS): the mode's constraints at one corner
+# with the port budgets as numbers, the port slacks and the clock figures, from
+# the flat block
+define handoff-sdc
+	@echo "$1 constraints of the flat rxeq_top at the $2 corner"
+	@mkdir -p $(HANDOFF)/flat
+	@env DESIGN=rxeq_top PARTITION=rxeq_lane HANDOFF_CORNER=$2 HANDOFF_LIBS="$3" \
+	    MODE_SOURCE=constraints/rxeq_top.$1.sdc MODE_SDC=$(HANDOFF)/rxeq_top.$1.$2.sdc \
+	    TOP_NETLIST=$(HANDOFF)/rxeq_top.v PARTITION_NETLIST=$(HANDOFF)/rxeq_lane.v \
+	    TOP_SPEF=$(HANDOFF)/rxeq_top.spef PARTITION_SPEF=$(HANDOFF)/rxeq_lane.spef \
+	    PORT_SLACKS=$(HANDOFF)/flat/$1.$2.ports.tsv CLOCK_FIGURES=$(HANDOFF)/flat/$1.$2.clocks.tsv \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF)/flat/$1.$2.log 2>&1 || { tail -20 $(HANDOFF)/flat/$1.$2.log; exit 1; }
+	@grep '^handoff_sdc' $(HANDOFF)/flat/$1.$2.log
+endef
+
+# $(call handoff-model,MODE,CORNER,CELL_LIBS,MODEL_LIB,RESULT): port slacks of
+# the timing model in a wrapper, under the same constraints
+define handoff-model
+	@mkdir -p $(dir $5)
+	@env CELL=rxeq_top CELL_LIBS="$3" MODEL_LIB=$4 WRAPPER=$(HANDOFF)/model/wrapper.v WRAPPER_TOP=rxeq_top_model \
+	    MODE_SDC=$(HANDOFF)/rxeq_top.$1.$2.sdc RESULT=$5 \
+	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/handoff_model.tcl \
+	    > $5.log 2>&1 || { tail -20 $5.log; exit 1; }
+	@grep '^handoff_model' $5.log | tail -1
+endef
+
+# $(call trial-instance,MODE,CORNER,CELL_LIBS): the block from its hand-off
+# views alone, placed in a chip outline with drivers and loads, timed at its
+# boundary by the open tool
+define trial-instance
+	@echo "trial instance of rxeq_top in $1 at the $2 corner"
+	@env TRIAL_DIR=$(TRIAL) HANDOFF_DIR=$(HANDOFF) MODE=$1 CORNER=$2 CELL_LIBS="$3" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM=$(PLATFORM) \
+	    $(VIEWER) -threads $(THREADS) -no_init -no_splash -exit flow/handoff_trial.tcl \
+	    > $(TRIAL)/$1.$2.log 2>&1 || { tail -20 $(TRIAL)/$1.$2.log; exit 1; }
+	@grep '^trial' $(TRIAL)/$1.$2.log
+endef
