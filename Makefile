@@ -258,6 +258,136 @@ check-fourstate:
 
 checks: check-lane check-top check-flat check-scan check-fourstate
 
+# HAND-OFF
+# What the chip team takes from the routed levels: the top's GDS with the
+# partitions merged, its abstract with the M8 straps as pins, its timing models
+# at three corners, the netlists, the parasitics, the constraints by mode and
+# corner with the port budgets as numbers, a clock report and a pin map. ASAP7
+# has one set of extraction rules, so each level has one SPEF for every corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+slow_HANDOFF_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
+typical_HANDOFF_LIBS = $(TYPICAL_LIBS) $(SRAM_LIBS)
+fast_HANDOFF_LIBS = $(FAST_LIBS) $(SRAM_LIBS)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rxeq_top.$(mode).$(corner).sdc))
+HANDOFF_FILES := $(HANDOFF)/rxeq_top.gds $(HANDOFF)/rxeq_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rxeq_top_$(corner).lib) \
+    $(HANDOFF)/rxeq_top.v $(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_top.spef $(HANDOFF)/rxeq_lane.spef \
+    $(HANDOFF_SDC) $(HANDOFF)/clocks.rst $(HANDOFF)/pins.rst $(HANDOFF)/chains.rst $(HANDOFF)/budgets.rst
+
+.PHONY: handoff check-model check-model-planted trial-instance
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/rxeq_top.gds: $(top_FINAL)/rxeq_top.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/rxeq_top.lef: $(top_FINAL)/rxeq_top.lef scripts/handoff.py
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff.py lef $< $@ --tech-lef $(TECH_LEF)
+
+# The level's own views leave out the scan inputs' setup, which the layout's
+# constraints take off, so the hand-off models are written again with it.
+slow_HANDOFF_VIEW_LIBS = $(SLOW_LIBS) $(top_EXTRA_LIBS)
+typical_HANDOFF_VIEW_LIBS = $(TYPICAL_LIBS) $(top_TYPICAL_EXTRA_LIBS)
+fast_HANDOFF_VIEW_LIBS = $(FAST_LIBS) $(top_FAST_EXTRA_LIBS)
+
+$(HANDOFF)/rxeq_top_%.lib: $(top_FINAL)/views.stamp flow/handoff_view.tcl $(HANDOFF)/rxeq_top.lef scripts/handoff.py
+	$(call handoff-view,$*,$($*_HANDOFF_VIEW_LIBS),$@.new)
+	$(PYTHON) scripts/handoff.py liberty $@.new --lef $(HANDOFF)/rxeq_top.lef
+	mv $@.new $@
+
+$(HANDOFF)/rxeq_top.v $(HANDOFF)/rxeq_top.spef: $(HANDOFF)/%: $(top_FINAL)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_lane.spef: $(HANDOFF)/%: $(lane_FINAL)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# $(call handoff-mode-rules,MODE,CORNER): one constraint file from the flat block
+define handoff-mode-rules
+$(HANDOFF)/rxeq_top.$1.$2.sdc $(HANDOFF)/flat/$1.$2.ports.tsv $(HANDOFF)/flat/$1.$2.clocks.tsv &: \
+    constraints/rxeq_top.$1.sdc constraints/rxeq_top.tcl flow/handoff_sdc.tcl flow/handoff_ports.tcl \
+    $(HANDOFF)/rxeq_top.v $(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_top.spef $(HANDOFF)/rxeq_lane.spef
+	$$(call handoff-sdc,$1,$2,$$($2_HANDOFF_LIBS))
+
+$(HANDOFF)/model/$1.$2.ports.tsv: $(HANDOFF)/rxeq_top_$2.lib $(HANDOFF)/rxeq_top.$1.$2.sdc \
+    $(HANDOFF)/model/wrapper.v flow/handoff_model.tcl flow/handoff_ports.tcl
+	$$(call handoff-model,$1,$2,$$($2_HANDOFF_LIBS),$(HANDOFF)/rxeq_top_$2.lib,$(HANDOFF)/model/$1.$2)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff-mode-rules,$(mode),$(corner)))))
+
+$(HANDOFF)/clocks.rst: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/flat/func.$(corner).clocks.tsv $(HANDOFF)/rxeq_top_$(corner).lib)
+	$(PYTHON) scripts/handoff.py clocks $(filter %.tsv,$^) --model-dir $(HANDOFF) --cell rxeq_top --output $@
+
+$(HANDOFF)/pins.rst: $(HANDOFF)/rxeq_top.lef scripts/handoff.py
+	$(PYTHON) scripts/handoff.py pins $< --output $@
+
+$(HANDOFF)/chains.rst: $(top_DIR)/6_place.chains.tsv $(lane_DIR)/6_place.chains.tsv scripts/handoff.py
+	$(PYTHON) scripts/handoff.py chains $(top_DIR)/6_place.chains.tsv $(lane_DIR)/6_place.chains.tsv --output $@
+
+$(HANDOFF)/budgets.rst: $(HANDOFF_SDC) scripts/handoff.py
+	$(PYTHON) scripts/handoff.py budgets $(HANDOFF_SDC) --output $@
+
+# The integration notes include these tables. Refresh them from a new build.
+INTEGRATION_TABLES := pins clocks chains budgets
+.PHONY: integration-doc
+integration-doc: $(foreach table,$(INTEGRATION_TABLES),$(HANDOFF)/$(table).rst)
+	$(foreach table,$(INTEGRATION_TABLES),cp $(HANDOFF)/$(table).rst doc/integration_$(table).rst &&) true
+
+# MODEL CHECK
+# Every port's setup and hold slack through the timing model against the flat
+# block's, in both modes at each corner, under the same hand-off constraints.
+# A port with a set_max_delay bound (the resets) may only read pessimistic in
+# the model, by any amount; every other port must agree within the tolerance.
+MODEL_TOLERANCE := 5
+MODEL_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+$(HANDOFF)/model/wrapper.v: $(HANDOFF)/rxeq_top.lef scripts/handoff.py
+	@mkdir -p $(HANDOFF)/model
+	$(PYTHON) scripts/handoff.py wrapper $< --module rxeq_top_model --output $@
+
+check-model: $(foreach run,$(MODEL_RUNS),$(HANDOFF)/model/$(run).ports.tsv)
+	$(PYTHON) scripts/handoff.py compare --tolerance $(MODEL_TOLERANCE) --report-dir $(HANDOFF)/model \
+	    --block $(foreach run,$(MODEL_RUNS),$(HANDOFF)/flat/$(run).ports.tsv) \
+	    --model $(foreach run,$(MODEL_RUNS),$(HANDOFF)/model/$(run).ports.tsv) \
+	    --sdc $(foreach run,$(MODEL_RUNS),$(HANDOFF)/rxeq_top.$(run).sdc) \
+	    --output $(HANDOFF)/model/check.summary
+
+# The same comparison on a copy of the slow model with the first setup table
+# of one lane input raised by 50 ps; it must miss.
+check-model-planted: $(HANDOFF)/model/func.slow.ports.tsv
+	$(PYTHON) scripts/handoff.py plant $(HANDOFF)/rxeq_top_slow.lib $(HANDOFF)/model/planted/rxeq_top_slow.lib \
+	    --port 'lane0_data[0]'
+	$(call handoff-model,func,slow,$(slow_HANDOFF_LIBS),$(HANDOFF)/model/planted/rxeq_top_slow.lib,$(HANDOFF)/model/planted/func.slow)
+	! $(PYTHON) scripts/handoff.py compare --tolerance $(MODEL_TOLERANCE) --report-dir $(HANDOFF)/model/planted \
+	    --block $(HANDOFF)/flat/func.slow.ports.tsv --model $(HANDOFF)/model/planted/func.slow.ports.tsv \
+	    --sdc $(HANDOFF)/rxeq_top.func.slow.sdc --output $(HANDOFF)/model/planted/check.summary
+
+# TRIAL INSTANCE
+# The block as a chip team first meets it: a fresh folder, the hand-off LEF,
+# Liberty and SDC only, the block in a larger outline with a driver on every
+# input and a load on every output, timed at its boundary. Not run in CI.
+TRIAL := $(BUILD)/trial
+TRIAL_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+
+$(TRIAL)/rxeq_chip.v: $(HANDOFF)/rxeq_top.lef $(HANDOFF)/rxeq_top_slow.lib scripts/handoff.py FORCE
+	rm -rf $(TRIAL)
+	@mkdir -p $(TRIAL)
+	$(PYTHON) scripts/handoff.py trial $(HANDOFF)/rxeq_top.lef --lib $(HANDOFF)/rxeq_top_slow.lib \
+	    --module rxeq_chip --output $@
+
+define trial-rules
+$(TRIAL)/$1.$2.log: $(TRIAL)/rxeq_chip.v $(HANDOFF)/rxeq_top.$1.$2.sdc $(HANDOFF)/rxeq_top_$2.lib flow/handoff_trial.tcl
+	$$(call trial-instance,$1,$2,$$($2_HANDOFF_LIBS))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call trial-rules,$(mode),$(corner)))))
+
+trial-instance: $(foreach run,$(TRIAL_RUNS),$(TRIAL)/$(run).log)
+	@cat $(TRIAL)/*.summary
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, the
 # partition first, and the project's own checks.
