@@ -8,45 +8,229 @@ its east edge. Its ports, registers and behaviour are specified in *Interface
 of muharraq-rxeq*, and its floorplan and clock trees in *Plan of
 muharraq-rxeq*.
 
+Every figure and table in these notes comes from our run of ``make handoff``,
+``make check-model`` and ``make trial-instance`` (run H1) on the routed build
+of the floorplan before the change to a 1.7:1 outline, whose die is
+374.976 x 249.48 um. The tables marked *generated* are copies of files that
+``make handoff`` writes, and ``make integration-doc`` copies them in again. The
+outline, the pin positions, the strap positions, the clock figures and the port
+budgets all change with the new floorplan, so the integrator must rebuild the
+views and run ``make integration-doc`` on the new build before these notes are
+handed over. The figures in the text that must then be refreshed by hand are
+marked (H1).
+
 Views
 -----
 
-The Makefile builds the views from a clean checkout. None of them has been
-produced yet.
+``make handoff`` collects the views from the routed levels into
+``build/handoff``. It needs both levels routed (``make all``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
-     - status
    * - GDS
-     - the top merged with the four partitions
-     - not produced yet
+     - ``rxeq_top.gds``
+     - the routed top with the four partitions' layouts merged in. The SRAMs
+       are the platform's models and have no layout of their own
    * - LEF
-     - abstract of the top, with pins and the M8 supply straps
-     - not produced yet
+     - ``rxeq_top.lef``
+     - abstract of the top: outline, every signal pin with its layer and
+       rectangle, ``VDD`` and ``VSS`` as pins on their M8 straps, M1 to M7
+       closed over the outline, M8 closed between the straps, M9 and above
+       free
    * - Liberty
-     - timing model at the slow and fast corners, ``func`` and ``shift``
-     - not produced yet
+     - ``rxeq_top_slow.lib``, ``rxeq_top_typical.lib``, ``rxeq_top_fast.lib``
+     - timing model of the routed top with extracted parasitics, one corner a
+       session: setup and hold at every input, clock to output at every
+       output, the clock-tree path of each clock, pin capacitances and limits.
+       Early delays stand in a second arc group of each output, marked with
+       ``sdf_cond``, so a timer that reads both groups takes the earlier for
+       hold
    * - netlist
-     - Verilog of the top and the partition, scan stitched
-     - not produced yet
+     - ``rxeq_top.v``, ``rxeq_lane.v``
+     - Verilog of the top and of the partition it instances four times, scan
+       chains stitched
    * - SPEF
-     - parasitics of the top and the partition at each corner
-     - not produced yet
+     - ``rxeq_top.spef``, ``rxeq_lane.spef``
+     - parasitics of each level. ASAP7 has a single set of extraction rules,
+       so one SPEF a level serves every corner, and the corners differ only in
+       the cells' timing. The partition's file is read under each of
+       ``u_lane0`` to ``u_lane3``
    * - SDC
-     - the block's constraints, one file a mode
-     - not produced yet
+     - ``rxeq_top.MODE.CORNER.sdc``, for ``func`` and ``shift`` at the slow,
+       typical and fast corners
+     - clocks, uncertainty, derates, port drivers and loads, the port budgets
+       as numbers from the clock ports and every exception, each with its
+       reason. The files source nothing and call no procedure of our own
    * - clock report
-     - insertion and skew of each clock from its port, at each corner
-     - not produced yet
+     - ``clocks.rst``
+     - insertion to the earliest and the latest leaf, skew, clock-pin
+       capacitance and the port transition of each clock at each corner
+   * - tables
+     - ``pins.rst``, ``chains.rst``, ``budgets.rst``
+     - the generated tables in these notes
 
-Figures in the timing model that rest on the SRAMs' typical-only views carry a
-10% derate and are estimates.
+The port budgets in the project's constraints count from the mean clock
+arrival at the block's registers, through a helper of the sign-off tool that a
+chip's tools do not have. The hand-off SDC is written from the flat block (the
+top's netlist with the partition's under each instance, and both SPEF files)
+at each corner, and each budget becomes a number from the clock's edge at its
+port: the budget plus the reference register's late arrival for an input's
+setup, plus its early arrival for hold, and less its early or late arrival for
+an output. That is why the files come one for each corner. The run that writes
+them times every port both ways and fails if a number gives more slack than the
+reference register. At the outputs the numbers are up to 31.7 ps (slow), 18.8
+ps (typical) and 12.6 ps (fast) more pessimistic (H1), because a number at the
+port cannot carry the credit for the clock path that the launching and the
+reference register share. At the inputs both forms agree. The SDC's 5% derates
+apply to the timing model as to any cell, and with them the model gives the
+flat block's slack within the tolerance below.
 
-Clocks to provide
------------------
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+``make check-model`` places the Liberty model once in a wrapper with the
+block's port names, reads the hand-off SDC and compares the worst setup and
+hold slack at every port with the flat block's under the same SDC, in both
+modes at each corner. A port must agree within 5 ps. The reset ports are
+bounded by ``set_max_delay -ignore_clock_latency``, which the model cannot
+follow because its arcs count from the clock port, so there the model may only
+be pessimistic.
+
+The largest differences in run H1 were these, all within the tolerance. No
+port was timed on one side only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``func``
+     - ``shift``
+     - reset ports, model pessimistic by
+   * - slow
+     - -2.6 ps (``lane1_data[88]`` setup)
+     - +3.7 ps (``scan_in[5]`` hold)
+     - up to 409.1 ps
+   * - typical
+     - -2.6 ps (``lane3_data[90]`` setup)
+     - -3.8 ps (``scan_in[5]`` setup)
+     - up to 264.6 ps
+   * - fast
+     - -2.2 ps (``lane1_data[94]`` setup)
+     - -3.5 ps (``scan_in[5]`` setup)
+     - up to 181.2 ps
+
+A negative difference means the model gives less slack than the block. The
+reset figures mean that a chip timed with the model sees a reset's release
+needed up to 409 ps earlier than the block needs it, which is safe.
+
+The timing views that the routed level writes for itself come from the
+layout's constraints, which take setup off the scan inputs so that repair sees
+only their hold. Those views have no setup arc at ``scan_in[0]`` to
+``scan_in[8]``, and the first comparison missed for that reason in every
+``shift`` run. ``make handoff`` therefore writes the models again with the
+scan inputs' setup, and checks every model for a setup arc at each input.
+
+``make check-model-planted`` runs the same comparison on a copy of the slow
+model with the first setup table of ``lane0_data[0]`` raised by 50 ps, and
+expects it to miss.
+
+In run H1 it missed at that port alone, by 12.1 ps (block 409.1 ps, model
+397.0 ps). Less than the 50 ps shows at the port's worst setup because only
+one of its two setup tables was raised.
+
+Trial instance
+~~~~~~~~~~~~~~
+
+``make trial-instance`` (not run in CI) reads only the hand-off LEF, Liberty
+and SDC into a fresh folder, ``build/trial``, as a chip team would. OpenROAD
+places the block in an outline 40 um larger on each side, puts a
+``BUFx4_ASAP7_75t_R`` on each data port and a ``BUFx12f_ASAP7_75t_R`` on each
+clock port, places the chip's pins and the buffers, estimates the wires from
+placement and times the boundary with the model and the SDC of each mode and
+corner. The SDC's eight exceptions on inner pins of the block are left out,
+because a model has no inner pins.
+
+Every boundary path met in run H1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - slow
+     - +7.4 ps at ``dec_valid``
+     - +79.6 ps at ``ring_in_valid``
+   * - ``func``
+     - typical
+     - +122.2 ps at ``dec_data[63]``
+     - +46.8 ps at ``ring_in_valid``
+   * - ``func``
+     - fast
+     - +178.7 ps at ``dec_data[68]``
+     - +28.9 ps at ``ring_in_valid``
+   * - ``shift``
+     - slow
+     - +3966.1 ps at ``scan_out[4]``
+     - +75.3 ps at ``scan_in[8]``
+   * - ``shift``
+     - typical
+     - +4276.9 ps at ``scan_out[8]``
+     - +42.8 ps at ``scan_in[8]``
+   * - ``shift``
+     - fast
+     - +4420.9 ps at ``scan_out[8]``
+     - +24.5 ps at ``scan_in[8]``
+
+The decisions are the tight interface. The block's own output timing leaves
+the budget with little room at the slow corner, and the trial's load buffer
+(59 ps on ``dec_valid``) takes most of what is left, so the chip should
+register ``dec_data`` and ``dec_valid`` close to the north edge. The trial
+places the chip's pins straight out from the block's, on the same layer.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the south-west corner and may be
+placed in any orientation that keeps its pins facing their neighbours. The
+table is *generated* from the hand-off LEF.
+
+.. include:: integration_pins.rst
+
+Each lane's samples, clock and reset arrive under that lane's partition, so
+the chip's lane receiver must sit south of it. The chip must route to every pin
+on its own layer, from outside the outline.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the top's M8 straps, which run east to west
+over the whole die (see the supply rows of the pin table). The block routes
+signals on M1 to M7, and its abstract closes M1 to M7 over the outline and M8
+between the straps. M9 and the layers above it are left to the chip.
+
+The chip must cross the M8 straps with its own M9 straps and connect to them
+with vias at the crossings. The block's static IR figures assume M9 straps of
+each rail on a 43.2 um pitch, running north to south, with each rail fed only
+at the crossings of those M9 straps with its own M8 straps. A sparser M9 pitch
+raises the drop inside the block, and the chip's own drop down to the M8 straps
+adds to it.
+
+Clocks
+------
+
+Each clock is defined on its port with no source latency and no transition
+of its own in the SDC. The block was built with a ``BUFx4_ASAP7_75t_R`` driving
+every input, so the transition it expects at a clock port is the one that
+driver gives into the pin's capacitance and the block's 10 fF port load, which
+the clock report lists. A clock that arrives with a slower edge lengthens the
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +241,8 @@ Clocks to provide
    * - ``cclk``
      - chip PLL
      - one pin at the centre of the north edge, balanced against the block's
-       insertion given in the clock report
+       insertion below. Inside the block ``cclk`` clocks the top and all four
+       partitions and is shared with no other clock
    * - ``rclk0`` to ``rclk3``
      - lane N's timing-recovery loop
      - the lane's recovered clock at the south pin under the lane, running
@@ -69,70 +254,92 @@ Clocks to provide
      - the chip's test clocks
      - 100 MHz with ``scan_en`` and ``test_mode`` high
 
+The insertion below runs from each clock port to every register and SRAM clock
+pin of the flat block, the partitions included, with the block's 5% derates.
+The earliest leaf takes the early arrival and the latest leaf the late one. The
+chip balances its own registers that talk to the block against this insertion.
+The model's clock-tree path at the port transition is shorter than the flat
+latest leaf at every corner (for ``cclk`` at the slow corner 279.0 against
+333.7 ps, H1), so the chip should balance against the flat figures. This table
+is *generated*.
+
+.. include:: integration_clocks.rst
+
 The recovered clocks must share the far-end transmitter's long-term rate. The
 block tolerates an offset from ``cclk`` of up to 200 ppm and wander between
 lanes, but not a lasting rate difference between lanes (*Plan of
 muharraq-rxeq*, section Merge FIFO depth).
 
-Resets to provide
------------------
-
-``crst_n``, ``rrst0_n`` to ``rrst3_n`` and ``rgrst_n`` are active low and
-asynchronous. The block synchronizes each one itself. Each may be asserted
-alone at any time and in any order. Each clock must run while its reset is
-low. The minimum lengths and the effect of each reset alone are given in
-*Interface of muharraq-rxeq*, section Clocks and resets. In ``shift`` the
-resets pass straight to the logic and the tester controls them.
-
-After ``crst_n`` the block needs no register write to run. ``dec_valid`` stays
-low until the lanes are aligned.
-
-Port budgets
-------------
-
-The budgets are measured from the mean clock arrival at the block's port
-registers, so the block's insertion is the chip's to balance. They hold in
-``func`` at the slow corner, and hold is checked at both corners. Each input
-is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to drive
-10 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - budget
-   * - ``lane0_data`` to ``lane3_data``
-     - ``rclkN``
-     - input delay 600 ps
-   * - ``dec_data``, ``dec_valid``
-     - ``cclk``
-     - output delay 320 ps
-   * - ``ring_in_data``, ``ring_in_valid``
-     - ``rgclk``
-     - input delay 2.5 ns
-   * - ``ring_out_data``, ``ring_out_valid``
-     - ``rgclk``
-     - output delay 2.5 ns
-
-The scan ports have half the period of their chain's clock on each side of the
-port. Resets, ``scan_en`` and ``test_mode`` carry no port budget.
-
-Supply
+Resets
 ------
 
-The block's supply pins are its M8 straps, and the chip's grid lands on them
-from above. The block's static IR limit of 3% a rail is measured from those
-straps inward, and the chip's drop up to them is outside it. The block routes
-signals up to M7.
+``crst_n``, ``rrst0_n`` to ``rrst3_n`` and ``rgrst_n`` are active low and
+asynchronous. The block synchronizes each one itself, in the top and in each
+partition. They may be asserted in any order and each may be asserted alone, at
+any time. Each clock must run while its reset is low, and each reset must stay
+low for the minimum length given in *Interface of muharraq-rxeq*, section
+Clocks and resets, which also gives what each reset alone does. In ``shift``
+the synchronizers pass their ports straight through and the tester controls
+every reset.
 
-Ring
+The SDC bounds each reset from its port by one period of its clock, so that
+its release reaches every synchronizer of its domain in the same cycle. The
+chip must deliver each reset's release to the port with that much margin. After
+``crst_n`` the block needs no register write to run, and ``dec_valid`` stays
+low until the lanes are aligned.
+
+Lane samples and decisions at the ports
+---------------------------------------
+
+The block expects each lane's samples no later than 600 ps after ``rclkN``
+reaches its input registers and holds them until at least that edge, and it
+gives the decisions so that the chip has 320 ps before the next ``cclk`` edge at
+the block's output registers. The ring's bytes have 2.5 ns on each side of the
+block. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each
+output to drive 10 fF. The table gives the same budgets as the SDC writes them,
+counted from the clock's edge at its port, at each corner. It is *generated*.
+
+.. include:: integration_budgets.rst
+
+The scan ports have half the period of their chain's clock on each side of the
+port in ``shift`` and are not timed in ``func``. Resets, ``scan_en`` and
+``test_mode`` carry no port budget.
+
+Scan
 ----
 
+The block has nine chains. Each starts at ``scan_in[N]``, runs through the
+top's own flops of its clock and then through the matching chain of each
+partition, ``u_lane0`` first, and ends at ``scan_out[N]``. Chains 4 to 7 hold
+only the chain of one partition. ``scan_en`` selects shift in every scan flop,
+and ``test_mode`` opens every clock gate and passes every reset synchronizer's
+port straight through. Both must be low in ``func``. In ``shift`` both are high
+and every clock runs at 100 MHz. ASAP7's scan flop has only an inverted output,
+so a chain inverts its data at some flops, and the chain record in the build
+(``6_place.chains.tsv`` of each level) gives the inversion of each. The table
+is *generated*.
+
+.. include:: integration_chains.rst
+
+Register ring
+-------------
+
 The block is one segment of the chip's register ring. It answers packets for
-nodes 0 to 4, and a packet for node 5 to 7, or one with done set, passes through
-unchanged, one cycle later at each of the block's five nodes. The chip's other
-ring nodes therefore need numbers that the block does not use.
+its own nodes and passes every other packet on unchanged, one cycle later at
+each of its nodes. The packet format, the node numbers that the block uses and
+its registers are given in *Interface of muharraq-rxeq*, section Register ring.
+The chip's other ring nodes need numbers that the block does not use.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, and the block's constraints take their
+own delays with a 10% derate at every corner. The run that writes the SDC
+lists the SRAMs on the worst path of every port, and in run H1 no such path
+passed one, in either mode at any corner. The port budgets, the model's port
+arcs and the trial's boundary figures therefore do not rest on that view. The block's internal slack, the
+model's ``minimum_period`` of ``cclk`` and the SRAMs' share of the static IR
+figure do, and they are estimates until the SRAMs have views at each corner.
 
 What is frozen
 --------------
@@ -148,9 +355,9 @@ What is frozen
      - frozen
    * - register map and packet format
      - frozen
-   * - port budgets above
+   * - port budgets from the mean clock arrival
      - frozen
-   * - die outline and pin coordinates
-     - open until RTL freeze, set from first synthesis
-   * - timing model figures
-     - open until the routed block signs off
+   * - die outline, pin coordinates and straps
+     - changing to a 1.7:1 outline of about 399 x 235 um
+   * - timing model, insertion and the budgets as numbers
+     - open until the routed block on the new outline signs off
