@@ -197,9 +197,8 @@ places the chip's pins straight out from the block's, on the same layer.
 Outline and pins
 ----------------
 
-The block is a rectangle with its origin at the south-west corner and may be
-placed in any orientation that keeps its pins facing their neighbours. The
-table is *generated* from the hand-off LEF.
+The block is a rectangle with its origin at the south-west corner. The table
+is *generated* from the hand-off LEF.
 
 .. include:: integration_pins.rst
 
@@ -220,7 +219,9 @@ with vias at the crossings. The block's static IR figures assume M9 straps of
 each rail on a 43.2 um pitch, running north to south, with each rail fed only
 at the crossings of those M9 straps with its own M8 straps. A sparser M9 pitch
 raises the drop inside the block, and the chip's own drop down to the M8 straps
-adds to it.
+adds to it. The README gives the static IR figures of the build with M8 straps
+10.8 um apart a rail. The build of run H1 has them 5.4 um apart, and we took no
+static IR figure from it.
 
 Clocks
 ------
