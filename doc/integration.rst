@@ -74,7 +74,7 @@ Views
      - the generated tables in these notes
 
 The port budgets in the project's constraints count from the mean clock
-arrival at the block's registers, through a helper of the sign-off tool that a
+arrival at the block's registers, through a procedure of the sign-off tool that a
 chip's tools do not have. The hand-off SDC is written from the flat block (the
 top's netlist with the partition's under each instance, and both SPEF files)
 at each corner, and each budget becomes a number from the clock's edge at its
