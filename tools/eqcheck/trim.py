@@ -57,6 +57,69 @@ def swap_first_cell(text, old, new):
     return text[:found.start()] + found.expand(r"\1" + new + r"\2\3\4\5") + text[found.end():]
 
 
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+
+
+def swap_deep_cell(text, prefix, old, new):
+    """Swap the first OLD cell whose logic cones begin and end only at flip-flops under PREFIX."""
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\(([^()]*)\)")
+    cells = {}
+    drivers = {}
+    readers = {}
+    for found in instance.finditer(text):
+        cell, name = found.group(1), found.group(2)
+        if cell == "module":
+            continue
+        pins = [(pin, net.strip()) for pin, net in connection.findall(found.group(3))]
+        cells[name] = (cell, pins, found)
+        for pin, net in pins:
+            if pin in OUTPUT_PINS and "_ASAP7_" in cell:
+                drivers[net] = name
+            else:
+                readers.setdefault(net, []).append(name)
+
+    def register(name):
+        cell = cells[name][0]
+        return cell.startswith(("DFF", "SDF")) and "_ASAP7_" in cell
+
+    def inside(name):
+        return register(name) and name.lstrip("\\").startswith(prefix)
+
+    def stop(name):
+        cell = cells[name][0]
+        return "_ASAP7_" not in cell or cell.startswith(("DFF", "SDF", "ICG", "TIE"))
+
+    def cone_inside(start, forward):
+        seen = {start}
+        stack = [start]
+        while stack:
+            cell, pins, _ = cells[stack.pop()]
+            for pin, net in pins:
+                if (pin in OUTPUT_PINS) != forward:
+                    continue
+                neighbours = readers.get(net, []) if forward else [drivers.get(net)]
+                if not neighbours or None in neighbours:
+                    return False
+                for neighbour in neighbours:
+                    if stop(neighbour):
+                        if not inside(neighbour):
+                            return False
+                    elif neighbour not in seen:
+                        seen.add(neighbour)
+                        stack.append(neighbour)
+        return True
+
+    for name, (cell, pins, found) in cells.items():
+        if not cell.startswith(old + "_"):
+            continue
+        if cone_inside(name, True) and cone_inside(name, False):
+            print(f"trim: {name} under {prefix} changed from {cell} to {new}{cell[len(old):]}")
+            start = found.start(1)
+            return text[:start] + new + text[start + len(old):]
+    sys.exit(f"trim: no {old} lies wholly under {prefix}")
+
+
 def invert_port_buffer(text, port):
     buffer = re.compile(r"^(\s*)BUF(x\w+)(\s+)(\S+)(\s*\(\.A\([^()]*\),\s*\.Y\(" + re.escape(port) + r"\)\);)", re.M)
     found = buffer.search(text)
@@ -75,6 +138,7 @@ def main():
     parser.add_argument("--tie-box-pin", action="append", default=[], metavar="MODULE.PIN")
     parser.add_argument("--swap-first-cell", nargs=2, metavar=("OLD", "NEW"))
     parser.add_argument("--invert-port-buffer", metavar="PORT")
+    parser.add_argument("--swap-deep-cell", nargs=3, metavar=("PREFIX", "OLD", "NEW"))
     options = parser.parse_args()
 
     with open(options.source) as handle:
@@ -92,6 +156,8 @@ def main():
             print(f"trim: {pin} of {count} instances of {module} tied low")
     if options.swap_first_cell:
         text = swap_first_cell(text, *options.swap_first_cell)
+    if options.swap_deep_cell:
+        text = swap_deep_cell(text, *options.swap_deep_cell)
     if options.invert_port_buffer:
         text = invert_port_buffer(text, options.invert_port_buffer)
     with open(options.result, "w") as handle:
