@@ -240,7 +240,7 @@ check-top: top-handoff
 	$(PYTHON) scripts/physical.py utilization rxeq_top $(top_DIR)/6_place.def --lef $(top_LANE_LEF)
 	$(foreach check,slvt channels layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_top $(top_FINAL)/rxeq_top.def \
 	    --lef $(top_LANE_LEF) --record $(top_DIR)/6_place.chains.tsv &&) true
-	$(call equivalence,top)
+	$(call equivalence,top,--synthesized $(top_DIR)/1_synth.v)
 
 check-flat: lane-handoff top-handoff
 	$(call flat-timing,func,slow,$(SLOW_LIBS) $(SRAM_LIBS))
