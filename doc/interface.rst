@@ -551,6 +551,19 @@ next set number (mod 16). The top keeps each lane's current and previous sets.
 After ``crst_n`` the default set is sent and committed as set 0, which is then
 both the current and the previous set.
 
+Stale records. No input at the ports produces a stale record. The engine
+reads a lane's records in the order they were captured, and when the lane's
+set s + 1 is committed, at most 130 records of set s are still unread: two
+banks of 64, one record between the buffer and the capture writer, and one
+more in the cycles that the commit takes to reach the lane. Between two
+commits the engine reads at least 16U - 20 of the lane's records, 172 at the
+smallest U of 12, because only the group that follows a fold and the four
+records behind it in the engine's pipeline can be read before that fold's
+commit. Every record of set s is therefore read before set s + 2 is committed,
+while s is still the current or the previous set. The discard and STALE_N are
+checked by the engine's own test (``tests/stale/run.sh``), which drives the
+weight sets directly, and the testbench checks that STALE_N stays 0.
+
 Register ring
 -------------
 
