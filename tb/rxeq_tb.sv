@@ -1644,6 +1644,30 @@ module rxeq_tb;
     if ((value & 16'h10) != 0) begin
       fail($sformatf("ALIGN_STATUS reads %h with a lead of 40 words", value));
     end
+
+    // symbol shifts 14, 1, 7 and 10, which no other run loads
+    restart_with_skews(4, 117, 231, 348);
+    wait_aligned(4, 6000);
+    restart_allowed = 1'b0;
+    run(300);
+    expect_buffers_clean("shifts 14, 1, 7 and 10");
+  endtask
+
+  // A lane sends one record every 16 words, two words an rclk period. Each
+  // read is up to one handshake round old (40 rgclk cycles), so the count
+  // between two reads may be off by the records of one round.
+  task automatic check_record_rate(int n, int first, int last, real elapsed_ps);
+    real expected;
+    real slack;
+    int  counted;
+    expected = elapsed_ps * 2.0 / (16.0 * rclk_ps);
+    slack = 40.0 * rgclk_ps * 2.0 / (16.0 * rclk_ps) + 1.0;
+    counted = (last - first + 256) % 256;
+    $display("bench: lane %0d sent %0d records in %0.0f ns, %0.1f expected", n, counted, elapsed_ps / 1000.0, expected);
+    if (counted < expected - slack || counted > expected + slack) begin
+      fail($sformatf("lane %0d CAP_SEQ went from %0d to %0d in %0.0f ns, about %0.0f records expected", n, first,
+                     last, elapsed_ps / 1000.0, expected));
+    end
   endtask
 
   // TEST: RING
@@ -1651,6 +1675,7 @@ module rxeq_tb;
     ring_req_t reqs [$];
     int        values [$];
     int        seq [4];
+    real       seq_time [4];
     int        value;
     int        unused_top [7];
     unused_top = '{8'h05, 8'h06, 8'h07, 8'h16, 8'h1F, 8'h40, 8'hFF};
@@ -1775,6 +1800,7 @@ module rxeq_tb;
     settle_status();
     for (int n = 0; n < 4; n++) begin
       ring_read(n, REG_CAP_SEQ, seq[n]);
+      seq_time[n] = $realtime;
     end
     run(400);
     settle_status();
@@ -1783,6 +1809,9 @@ module rxeq_tb;
       if ((n == 1) != (value == seq[n])) begin
         fail($sformatf("lane %0d CAP_SEQ went from %0d to %0d with capture %s", n, seq[n], value,
                        (n == 1) ? "disabled" : "enabled"));
+      end
+      if (n != 1) begin
+        check_record_rate(n, seq[n], value, $realtime - seq_time[n]);
       end
     end
     ring_write(1, REG_LANE_CTRL, 1);
