@@ -87,9 +87,8 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_c",
+      "+test=reset_c_rg",
       "+test=reset_r",
-      "+test=reset_rg",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=skew",
@@ -97,7 +96,8 @@
       "+test=train",
       "+test=train +step_shift=2 +updates=4",
       "+test=overflow",
-      "+test=model"
+      "+test=train +step_shift=1",
+      "+test=train +step_shift=0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -116,9 +116,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_c",
+      "+test=reset_c_rg",
       "+test=reset_r",
-      "+test=reset_rg",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=skew",
@@ -126,7 +125,8 @@
       "+test=train",
       "+test=train +step_shift=2 +updates=4",
       "+test=overflow",
-      "+test=model"
+      "+test=train +step_shift=1",
+      "+test=train +step_shift=0"
     ]
   },
   "spec": "doc/interface.rst",

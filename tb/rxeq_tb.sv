@@ -1282,7 +1282,9 @@ module rxeq_tb;
   endtask
 
   // TEST: RING RESET ALONE
-  task automatic test_reset_rg();
+  // After another test the merge is already running, so the start-up is
+  // skipped.
+  task automatic test_reset_rg(bit running);
     int restarts_before;
     int restarts_after;
     int seq_before;
@@ -1290,10 +1292,12 @@ module rxeq_tb;
     int value;
     int values [$];
     ring_req_t reqs [$];
-    power_up();
-    poll_on = 1'b1;
-    sets_polled = 1'b1;
-    wait_aligned(1, 5000);
+    if (!running) begin
+      power_up();
+      poll_on = 1'b1;
+      sets_polled = 1'b1;
+      wait_aligned(1, 5000);
+    end
 
     // non-default controls
     for (int n = 0; n < 4; n++) begin
@@ -1343,7 +1347,7 @@ module rxeq_tb;
     if (value == seq_after) begin
       fail("lane 2 capture did not resume once the default control crossed after rgrst_n");
     end
-    if (seq_after < seq_before) begin
+    if ((seq_after - seq_before + 256) % 256 >= 128) begin
       fail($sformatf("lane 2 CAP_SEQ went back from %0d to %0d over rgrst_n", seq_before, seq_after));
     end
     read_restarts(restarts_after);
@@ -2358,10 +2362,18 @@ module rxeq_tb;
     $display("bench: test %s, seed %0d, cclk %0.3f ps", test_name, seed, cclk_ps);
 
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        // the model's own check takes no simulated time, so it runs here too
+        test_model();
+        test_workload();
+      end
       "reset_c": test_reset_c();
       "reset_r": test_reset_r();
-      "reset_rg": test_reset_rg();
+      "reset_rg": test_reset_rg(1'b0);
+      "reset_c_rg": begin
+        test_reset_c();
+        test_reset_rg(1'b1);
+      end
       "reset_min": test_reset_min();
       "skew": test_skew();
       "ring": test_ring();
