@@ -1282,7 +1282,9 @@ module rxeq_tb;
   endtask
 
   // TEST: RING RESET ALONE
-  task automatic test_reset_rg();
+  // After another test the merge is already running, so the start-up is
+  // skipped.
+  task automatic test_reset_rg(bit running);
     int restarts_before;
     int restarts_after;
     int seq_before;
@@ -1290,10 +1292,12 @@ module rxeq_tb;
     int value;
     int values [$];
     ring_req_t reqs [$];
-    power_up();
-    poll_on = 1'b1;
-    sets_polled = 1'b1;
-    wait_aligned(1, 5000);
+    if (!running) begin
+      power_up();
+      poll_on = 1'b1;
+      sets_polled = 1'b1;
+      wait_aligned(1, 5000);
+    end
 
     // non-default controls
     for (int n = 0; n < 4; n++) begin
@@ -1343,7 +1347,7 @@ module rxeq_tb;
     if (value == seq_after) begin
       fail("lane 2 capture did not resume once the default control crossed after rgrst_n");
     end
-    if (seq_after < seq_before) begin
+    if ((seq_after - seq_before + 256) % 256 >= 128) begin
       fail($sformatf("lane 2 CAP_SEQ went back from %0d to %0d over rgrst_n", seq_before, seq_after));
     end
     read_restarts(restarts_after);
@@ -1644,6 +1648,30 @@ module rxeq_tb;
     if ((value & 16'h10) != 0) begin
       fail($sformatf("ALIGN_STATUS reads %h with a lead of 40 words", value));
     end
+
+    // symbol shifts 14, 1, 7 and 10, which no other run loads
+    restart_with_skews(4, 117, 231, 348);
+    wait_aligned(4, 6000);
+    restart_allowed = 1'b0;
+    run(300);
+    expect_buffers_clean("shifts 14, 1, 7 and 10");
+  endtask
+
+  // A lane sends one record every 16 words, two words an rclk period. Each
+  // read is up to one handshake round old (40 rgclk cycles), so the count
+  // between two reads may be off by the records of one round.
+  task automatic check_record_rate(int n, int first, int last, real elapsed_ps);
+    real expected;
+    real slack;
+    int  counted;
+    expected = elapsed_ps * 2.0 / (16.0 * rclk_ps);
+    slack = 40.0 * rgclk_ps * 2.0 / (16.0 * rclk_ps) + 1.0;
+    counted = (last - first + 256) % 256;
+    $display("bench: lane %0d sent %0d records in %0.0f ns, %0.1f expected", n, counted, elapsed_ps / 1000.0, expected);
+    if (counted < expected - slack || counted > expected + slack) begin
+      fail($sformatf("lane %0d CAP_SEQ went from %0d to %0d in %0.0f ns, about %0.0f records expected", n, first,
+                     last, elapsed_ps / 1000.0, expected));
+    end
   endtask
 
   // TEST: RING
@@ -1651,6 +1679,7 @@ module rxeq_tb;
     ring_req_t reqs [$];
     int        values [$];
     int        seq [4];
+    real       seq_time [4];
     int        value;
     int        unused_top [7];
     unused_top = '{8'h05, 8'h06, 8'h07, 8'h16, 8'h1F, 8'h40, 8'hFF};
@@ -1775,6 +1804,7 @@ module rxeq_tb;
     settle_status();
     for (int n = 0; n < 4; n++) begin
       ring_read(n, REG_CAP_SEQ, seq[n]);
+      seq_time[n] = $realtime;
     end
     run(400);
     settle_status();
@@ -1783,6 +1813,9 @@ module rxeq_tb;
       if ((n == 1) != (value == seq[n])) begin
         fail($sformatf("lane %0d CAP_SEQ went from %0d to %0d with capture %s", n, seq[n], value,
                        (n == 1) ? "disabled" : "enabled"));
+      end
+      if (n != 1) begin
+        check_record_rate(n, seq[n], value, $realtime - seq_time[n]);
       end
     end
     ring_write(1, REG_LANE_CTRL, 1);
@@ -2329,10 +2362,18 @@ module rxeq_tb;
     $display("bench: test %s, seed %0d, cclk %0.3f ps", test_name, seed, cclk_ps);
 
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        // the model's own check takes no simulated time, so it runs here too
+        test_model();
+        test_workload();
+      end
       "reset_c": test_reset_c();
       "reset_r": test_reset_r();
-      "reset_rg": test_reset_rg();
+      "reset_rg": test_reset_rg(1'b0);
+      "reset_c_rg": begin
+        test_reset_c();
+        test_reset_rg(1'b1);
+      end
       "reset_min": test_reset_min();
       "skew": test_skew();
       "ring": test_ring();
