@@ -964,6 +964,8 @@ module rxeq_tb;
   int seen_set [4];
   int seen_updates [4];
   int updates_seen [4];
+  int flow_mark [4][16];                    // words checked when the set was read
+  int flow_cycle [4][16];
 
   function automatic void poller_reset();
     for (int n = 0; n < 4; n++) begin
@@ -1020,6 +1022,8 @@ module rxeq_tb;
         seen_set[n] = s;
         seen_updates[n] = u;
         updates_seen[n]++;
+        flow_mark[n][s] = words_checked;
+        flow_cycle[n][s] = cycle;
         $display("bench: lane %0d set %0d (update %0d) weights %h in cycle %0d", n, s, u, w, cycle);
         if (u == 1 && predict_ok[n] && !predict_done[n]) begin
           check_first_update(n, w);
@@ -1822,8 +1826,29 @@ module rxeq_tb;
   endtask
 
   // TEST: TRAINING
+  localparam int FLOW_WORDS = 512;          // four marker periods, past a lock loss
+  localparam int FLOW_CYCLES = 1500;
+
   int train_step_shift;
   int train_updates;                        // updates to wait for on every lane
+
+  // Every weight switch seen so far must be followed by FLOW_WORDS checked
+  // words within FLOW_CYCLES. A merge that stops for good shows no gap at the
+  // scoreboard, so the restart check alone misses it.
+  task automatic check_flow(bit to_end);
+    for (int n = 0; n < 4; n++) begin
+      for (int u = 1; u <= updates_seen[n]; u++) begin
+        int s;
+        int words;
+        s = u % 16;
+        words = words_checked - flow_mark[n][s];
+        if (words < FLOW_WORDS && (to_end || cycle - flow_cycle[n][s] >= FLOW_CYCLES)) begin
+          fail($sformatf("lane %0d: %0d words left the merge in the %0d cycles after set %0d was read in cycle %0d",
+                         n, words, cycle - flow_cycle[n][s], s, flow_cycle[n][s]));
+        end
+      end
+    end
+  endtask
 
   task automatic test_train();
     all_resets_low();
@@ -1851,6 +1876,7 @@ module rxeq_tb;
              || updates_seen[2] < train_updates || updates_seen[3] < train_updates)) begin
         run(100);
         waited += 100;
+        check_flow(1'b0);
       end
     end
     for (int n = 0; n < 4; n++) begin
@@ -1861,6 +1887,20 @@ module rxeq_tb;
         fail($sformatf("lane %0d updates were not checked against the model", n));
       end
       $display("bench: lane %0d set 1 took effect at slicer word %0d to %0d", n, found_lo[n][1], found_hi[n][1]);
+    end
+
+    // flow after the last switches
+    begin
+      int last;
+      last = 0;
+      for (int n = 0; n < 4; n++) begin
+        last = (flow_cycle[n][seen_set[n]] > last) ? flow_cycle[n][seen_set[n]] : last;
+      end
+      while (cycle < last + FLOW_CYCLES) begin
+        run(100);
+        check_flow(1'b0);
+      end
+      check_flow(1'b1);
     end
     run(300);
     expect_training_clean("training");
