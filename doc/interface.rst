@@ -551,6 +551,70 @@ next set number (mod 16). The top keeps each lane's current and previous sets.
 After ``crst_n`` the default set is sent and committed as set 0, which is then
 both the current and the previous set.
 
+Step size. The gain from a sample to y runs through w1 and w2 of both hidden
+channels, and one fold moves all four groups at once. With UPD_GROUPS 12 and
+STEP_SHIFT 5 the first fold on lane 0 sets a post-cursor correction of about
+three times the one that training settles on, and the symbol error rate
+rises to 26%. The testbench therefore trains at UPD_GROUPS 12 and STEP_SHIFT
+7. This is the smallest shift that kept every lane's rate at or below that of
+the default set after each of eight updates, for the new set taking effect
+100, 400 or 1,100 words after its update. STEP_SHIFT 6 is at the edge: lane
+3 rose to 0.74% at the seventh update with 400 words (from word 100). With
+UPD_GROUPS 16, STEP_SHIFT 6 rose above the default set's rate on every lane
+and STEP_SHIFT 7 stayed at or below 0.002%.
+
+.. list-table:: Symbol error rate (%) of each set over a lane's 163,840 decisions, UPD_GROUPS 12
+   :header-rows: 1
+
+   * - update
+     - STEP_SHIFT 5, lane 0
+     - STEP_SHIFT 7, lane 0
+     - STEP_SHIFT 7, worst of lanes 1 to 3
+   * - 0 (default set)
+     - 0.177
+     - 0.177
+     - 0.185
+   * - 1
+     - 26.063
+     - 0.000
+     - 0.000
+   * - 2
+     - 38.834
+     - 0.000
+     - 0.000
+   * - 3
+     - 42.863
+     - 0.000
+     - 0.000
+   * - 4
+     - 42.249
+     - 0.001
+     - 0.000
+   * - 5
+     - 46.353
+     - 0.000
+     - 0.000
+   * - 6
+     - 46.353
+     - 0.000
+     - 0.000
+   * - 7
+     - 43.854
+     - 0.000
+     - 0.000
+   * - 8
+     - 43.854
+     - 0.000
+     - 0.000
+
+The figures come from ``python3 model/train_convergence.py --step-shift N``
+(options ``--groups``, ``--lag`` and ``--start`` for the other cases). It takes
+every 16th word of a lane's stream in the test vectors as a record, from word
+300 on, and lets each new set take effect 1,100 words after the record that
+completes its update, as in the testbench's train run. Lanes 1 to 3 at
+STEP_SHIFT 5 reach 13% to 20% at the first update. One wrong decision is
+0.0006%.
+
 Register ring
 -------------
 

@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 import rxeq_model as rx
+import train_convergence as tc
 
 
 def window_from_x(x):
@@ -698,3 +699,16 @@ def test_no_alignment_on_three_marker_symbol_errors():
     alignment = run_alignment([0, 5, 17, 32], [0, 3, 11, 19], 11, 18, 3)
     assert not alignment.detectors[2].locked
     assert alignment.output == []
+
+
+# TRAINING CONVERGENCE
+
+def test_training_holds_lock_at_step_shift_7():
+    for lane in range(rx.LANES):
+        rates = tc.train(lane, step_shift=7, update_groups=12, updates=4)
+        assert max(rates[1:]) <= min(rates[0], 1e-5)
+
+
+def test_training_overshoots_at_step_shift_5():
+    rates = tc.train(0, step_shift=5, update_groups=12, updates=1)
+    assert rates[1] > 0.1 and rates[1] > 100 * rates[0]
