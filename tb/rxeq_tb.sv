@@ -14,6 +14,7 @@ module rxeq_tb;
   localparam int LATENCY_BOUND = 18;        // 16 cycles plus 2 for the pointer synchronizer
   localparam int RESTART_GAP = 64;
   localparam int CANDIDATE_WORDS = 200;
+  localparam int STATUS_AGE_WORDS = 400;    // slicer words in a status round of 200 ns, the buffer and margin
   localparam int NODE_TOP = 4;
   localparam real INPUT_DELAY = 150.0;      // inputs change clear of the clock edge
 
@@ -407,6 +408,10 @@ module rxeq_tb;
   int        switch_floor [4];
   int        found_lo [4][16];
   int        found_hi [4][16];
+  bit        found [4][16];
+  int        poll_low [4][16];              // switch bounds from the WSET reads
+  int        poll_high [4][16];
+  int        status_floor [4];
   int        history_m [$];
   logic [159:0] history_data [$];
 
@@ -415,6 +420,9 @@ module rxeq_tb;
       reset_sets(n);
       base_set[n] = 0;
       pending[n] = 1'b0;
+      for (int s = 0; s < 16; s++) begin
+        found[n][s] = 1'b0;
+      end
       switch_excluded[n].delete();
       switch_floor[n] = 0;
     end
@@ -491,6 +499,7 @@ module rxeq_tb;
     b = (base_set[n] + 1) % 16;
     found_lo[n][b] = switch_lo[n];
     found_hi[n][b] = switch_hi[n];
+    found[n][b] = 1'b1;
     switch_floor[n] = switch_hi[n] + 1;
     base_set[n] = b;
     pending[n] = 1'b0;
@@ -498,7 +507,9 @@ module rxeq_tb;
   endfunction
 
   // Opens the switch window of lane n once its next set is known, and
-  // narrows it with the words already seen since its base set began.
+  // narrows it with the words already seen since its base set began. The
+  // WSET reads bound it, so that a set whose decisions match the old one's
+  // still closes its window.
   function automatic void open_switch(int n);
     int b;
     b = (base_set[n] + 1) % 16;
@@ -506,13 +517,26 @@ module rxeq_tb;
       return;
     end
     pending[n] = 1'b1;
-    switch_lo[n] = switch_floor[n];
-    switch_hi[n] = OPEN;
+    switch_lo[n] = (poll_low[n][b] > switch_floor[n]) ? poll_low[n][b] : switch_floor[n];
+    switch_hi[n] = poll_high[n][b];
     switch_excluded[n].delete();
     foreach (history_m[x]) begin
       if (slicer_of(n, 20 * history_m[x]) >= switch_floor[n]) begin
         void'(switch_update(n, history_m[x], history_data[x][40*n +: 40], 1'b1));
       end
+    end
+  endfunction
+
+  // Slicer words where set s of lane n can have taken effect.
+  function automatic void switch_window(input int n, input int s, output int low, output int high);
+    low = poll_low[n][s];
+    high = poll_high[n][s];
+    if (found[n][s]) begin
+      low = (found_lo[n][s] > low) ? found_lo[n][s] : low;
+      high = (found_hi[n][s] < high) ? found_hi[n][s] : high;
+    end else if (pending[n] && (base_set[n] + 1) % 16 == s) begin
+      low = (switch_lo[n] > low) ? switch_lo[n] : low;
+      high = (switch_hi[n] < high) ? switch_hi[n] : high;
     end
   endfunction
 
@@ -808,153 +832,165 @@ module rxeq_tb;
   int  cfg_step_shift;
   bit  predict_ok [4];                      // the lane's records since crst_n are unbroken
   int  predict_k_low [4];
-  bit  predict_done [4];
-  bit  second_done [4];
+  int  checked_updates [4];
 
   // TRAINING PREDICTION
   // The lane numbers its words from its first valid word after crst_n,
-  // which the ports do not show, so every start in a window is tried.
-  task automatic check_first_update(int n, weights_t regs);
-    int          groups;
-    int          records;
-    int          span;
-    int          count;
-    int          hits;
-    int          first_hit;
-    longint      prefix [];
-    logic [39:0] dec;
-    logic [99:0] err;
-    grad_t       g;
-    groups = (cfg_upd_groups < 12) ? 12 : cfg_upd_groups;
-    records = 16 * groups;
-    span = 16 * (records - 1);
-    count = CANDIDATE_WORDS + span + 16;
+  // which the ports do not show, so every start in a window is tried. Each
+  // start that fits every update so far is kept with a range for each
+  // master. Where the decisions leave open on which word a set took effect,
+  // every record split in that window is tried, and the range covers the
+  // masters of the splits that give the weights read.
+  int     cand_start [4][$];
+  longint cand_low [4][$];                  // NPARAM masters a start
+  longint cand_high [4][$];
+
+  // Sums over records 16 words apart: index i holds the gradient of word
+  // low - 16 + i plus the sum at index i - 16.
+  task automatic gradient_prefix(input int n, input int set, input int low, input int count,
+                                 input bit [15:0] used, ref longint prefix []);
+    grad_t g;
     prefix = new[count * NPARAM];
     for (int i = 0; i < count; i++) begin
-      int k;
-      logic [143:0] window;
-      k = predict_k_low[n] - 16 + i;
-      window = word_window(n, k);
-      gradient(window, '0, default_weights(), 1'b1, g);
+      if (!used[fmod(low + i, 16)]) begin
+        continue;
+      end
+      gradient(word_window(n, low - 16 + i), '0, set_weights[n][set], 1'b1, g);
       for (int p = 0; p < NPARAM; p++) begin
         prefix[i * NPARAM + p] = g[p] + ((i >= 16) ? prefix[(i - 16) * NPARAM + p] : 0);
       end
     end
-    hits = 0;
-    first_hit = 0;
-    start_words[n].delete();
-    start_masters[n].delete();
-    for (int c = 0; c < CANDIDATE_WORDS; c++) begin
-      longint master [NPARAM];
-      for (int p = 0; p < NPARAM; p++) begin
-        longint sum;
-        sum = prefix[(c + 16 + span) * NPARAM + p] - prefix[c * NPARAM + p];
-        master[p] = default_master(p) - (sum >>> cfg_step_shift);
-      end
-      if (weights_of(master) == regs) begin
-        if (hits == 0) begin
-          first_hit = c;
-        end
-        hits++;
-        start_words[n].push_back(predict_k_low[n] + c);
-        for (int p = 0; p < NPARAM; p++) begin
-          start_masters[n].push_back(master[p]);
-        end
-      end
-    end
-    if (hits == 0) begin
-      fail($sformatf("lane %0d weights after the first update are %h, which no run of %0d records from set 0 gives",
-                     n, regs, records));
-    end
-    $display("bench: lane %0d first update %h hits %0d of %0d record starts (first at word %0d)", n, regs,
-             hits, CANDIDATE_WORDS, predict_k_low[n] + first_hit);
-    predict_done[n] = 1'b1;
   endtask
 
-  // The second update folds the next run of records, taken with set 0 up to
-  // the word where set 1 took effect and with set 1 after it.
-  int     start_words [4][$];
-  longint start_masters [4][$];
-
-  task automatic check_second_update(int n, weights_t regs);
-    int          groups;
-    int          records;
-    int          low;
-    int          high;
-    int          switch_low;
-    int          switch_high;
-    int          count;
-    int          hits;
-    int          tried;
-    longint      prefix0 [];
-    longint      prefix1 [];
-    grad_t       g;
-    groups = (cfg_upd_groups < 12) ? 12 : cfg_upd_groups;
-    records = 16 * groups;
-    if (start_words[n].size() == 0) begin
-      fail($sformatf("lane %0d second update seen with no record start left from the first", n));
-      return;
-    end
-    if (base_set[n] == 0 && pending[n]) begin
-      switch_low = switch_lo[n];
-      switch_high = (switch_hi[n] == OPEN) ? slicer_of(n, 20 * sb_m) : switch_hi[n];
-    end else begin
-      switch_low = found_lo[n][1];
-      switch_high = found_hi[n][1];
-    end
-    low = start_words[n][0] + 16 * records;
-    high = start_words[n][start_words[n].size() - 1] + 16 * (2 * records - 1);
-    count = high - low + 17;
-    prefix0 = new[count * NPARAM];
-    prefix1 = new[count * NPARAM];
-    for (int i = 0; i < count; i++) begin
-      logic [143:0] window;
-      window = word_window(n, low - 16 + i);
-      for (int set = 0; set < 2; set++) begin
-        gradient(window, '0, set_weights[n][set], 1'b1, g);
+  task automatic check_update(int n, int u, weights_t regs);
+    int     records;
+    int     old_set;
+    int     new_set;
+    bit     same;
+    int     switch_low;
+    int     switch_high;
+    int     low;
+    int     high;
+    int     tried;
+    int     hits;
+    longint widest;
+    longint lower [NPARAM];
+    longint upper [NPARAM];
+    longint prefix_old [];
+    longint prefix_new [];
+    bit [15:0] used;                        // start words modulo 16
+    int     next_start [$];
+    longint next_low [$];
+    longint next_high [$];
+    records = 16 * ((cfg_upd_groups < 12) ? 12 : cfg_upd_groups);
+    old_set = (u < 2) ? 0 : (u - 2) % 16;
+    new_set = (u - 1) % 16;
+    same = set_weights[n][old_set] == set_weights[n][new_set];
+    if (u == 1) begin
+      cand_start[n].delete();
+      cand_low[n].delete();
+      cand_high[n].delete();
+      for (int c = 0; c < CANDIDATE_WORDS; c++) begin
+        cand_start[n].push_back(predict_k_low[n] + c);
         for (int p = 0; p < NPARAM; p++) begin
-          if (set == 0) begin
-            prefix0[i * NPARAM + p] = g[p] + ((i >= 16) ? prefix0[(i - 16) * NPARAM + p] : 0);
-          end else begin
-            prefix1[i * NPARAM + p] = g[p] + ((i >= 16) ? prefix1[(i - 16) * NPARAM + p] : 0);
-          end
+          cand_low[n].push_back(default_master(p));
+          cand_high[n].push_back(default_master(p));
         end
       end
     end
-    hits = 0;
+    if (cand_start[n].size() == 0) begin
+      fail($sformatf("lane %0d update %0d seen with no record start left from the updates before", n, u));
+      return;
+    end
+    switch_window(n, new_set, switch_low, switch_high);
+
+    // masters that round to the weights read
+    for (int p = 0; p < NPARAM; p++) begin
+      int w;
+      w = param(regs, p);
+      lower[p] = (w == -128) ? -(longint'(1) <<< 62) : (longint'(w) <<< 16) - 32768;
+      upper[p] = (w == 127) ? (longint'(1) <<< 62) : (longint'(w) <<< 16) + 32767;
+    end
+
+    low = cand_start[n][0] + records * 16 * (u - 1);
+    high = cand_start[n][cand_start[n].size() - 1] + 16 * (records * u - 1);
+    used = '0;
+    foreach (cand_start[n][c]) begin
+      used[fmod(cand_start[n][c], 16)] = 1'b1;
+    end
+    gradient_prefix(n, old_set, low, high - low + 17, used, prefix_old);
+    if (same) begin
+      prefix_new = prefix_old;
+    end else begin
+      gradient_prefix(n, new_set, low, high - low + 17, used, prefix_new);
+    end
+
     tried = 0;
-    foreach (start_words[n][c]) begin
-      int first;
-      int before_first;
-      first = start_words[n][c] + 16 * records - (low - 16);
-      before_first = first - 16;
+    hits = 0;
+    widest = 0;
+    foreach (cand_start[n][c]) begin
+      int     first;
+      int     base;
+      bit     any;
+      longint box_low [NPARAM];
+      longint box_high [NPARAM];
+      first = cand_start[n][c] + records * 16 * (u - 1);
+      base = first - low;
+      any = 1'b0;
       for (int split = 0; split <= records; split++) begin
         int     k_split;
-        longint master [NPARAM];
-        k_split = start_words[n][c] + 16 * (records + split);
-        if ((split > 0 && k_split - 16 >= switch_high) || (split < records && k_split < switch_low)) begin
+        bit     fits;
+        longint try_low [NPARAM];
+        longint try_high [NPARAM];
+        k_split = first + 16 * split;
+        if (same && split > 0) begin
+          break;
+        end
+        if (!same && ((split > 0 && k_split - 16 >= switch_high) || (split < records && k_split < switch_low))) begin
           continue;
         end
         tried++;
+        fits = 1'b1;
         for (int p = 0; p < NPARAM; p++) begin
           longint sum;
-          int     last_old;
-          last_old = before_first + 16 * split;
-          sum = prefix0[last_old * NPARAM + p] - prefix0[before_first * NPARAM + p]
-                + prefix1[(before_first + 16 * records) * NPARAM + p] - prefix1[last_old * NPARAM + p];
-          master[p] = start_masters[n][c * NPARAM + p] - (sum >>> cfg_step_shift);
+          longint step;
+          sum = prefix_old[(base + 16 * split) * NPARAM + p] - prefix_old[base * NPARAM + p]
+                + prefix_new[(base + 16 * records) * NPARAM + p] - prefix_new[(base + 16 * split) * NPARAM + p];
+          step = sum >>> cfg_step_shift;
+          try_low[p] = cand_low[n][c * NPARAM + p] - step;
+          try_high[p] = cand_high[n][c * NPARAM + p] - step;
+          try_low[p] = (try_low[p] > lower[p]) ? try_low[p] : lower[p];
+          try_high[p] = (try_high[p] < upper[p]) ? try_high[p] : upper[p];
+          fits &= try_low[p] <= try_high[p];
         end
-        if (weights_of(master) == regs) begin
-          hits++;
+        if (!fits) begin
+          continue;
+        end
+        hits++;
+        for (int p = 0; p < NPARAM; p++) begin
+          box_low[p] = (!any || try_low[p] < box_low[p]) ? try_low[p] : box_low[p];
+          box_high[p] = (!any || try_high[p] > box_high[p]) ? try_high[p] : box_high[p];
+        end
+        any = 1'b1;
+      end
+      if (any) begin
+        next_start.push_back(cand_start[n][c]);
+        for (int p = 0; p < NPARAM; p++) begin
+          next_low.push_back(box_low[p]);
+          next_high.push_back(box_high[p]);
+          widest = (box_high[p] - box_low[p] > widest) ? box_high[p] - box_low[p] : widest;
         end
       end
     end
-    if (hits == 0) begin
-      fail($sformatf("lane %0d weights after the second update are %h, which none of %0d record runs gives", n,
-                     regs, tried));
+    if (next_start.size() == 0) begin
+      fail($sformatf("lane %0d weights after update %0d are %h, which none of %0d record runs from %0d starts gives",
+                     n, u, regs, tried, cand_start[n].size()));
     end
-    $display("bench: lane %0d second update %h matches %0d of %0d record runs (set 1 from word %0d to %0d)", n,
-             regs, hits, tried, switch_low, switch_high);
+    $display("bench: lane %0d update %0d %h fits %0d of %0d record runs from %0d of %0d starts, masters within %0.3f of a step",
+             n, u, regs, hits, tried, next_start.size(), cand_start[n].size(), real'(widest) / 65536.0);
+    cand_start[n] = next_start;
+    cand_low[n] = next_low;
+    cand_high[n] = next_high;
   endtask
 
   // WEIGHT SET POLLER
@@ -971,6 +1007,7 @@ module rxeq_tb;
     for (int n = 0; n < 4; n++) begin
       seen_set[n] = 0;
       seen_updates[n] = 0;
+      status_floor[n] = 0;
     end
   endfunction
 
@@ -978,10 +1015,16 @@ module rxeq_tb;
     ring_req_t reqs [$];
     int        values [$];
     int        again [$];
+    int        issued [4];
+    int        returned [4];
     for (int n = 0; n < 4; n++) begin
       reqs.push_back('{1'b0, NODE_TOP, REG_WSET + n, 0});
+      issued[n] = word_count[n];
     end
     ring_run(reqs, values);
+    for (int n = 0; n < 4; n++) begin
+      returned[n] = word_count[n];
+    end
     if (poll_pause) begin
       return;
     end
@@ -991,6 +1034,7 @@ module rxeq_tb;
       s = values[n] & 15;
       u = (values[n] >> 8) & 255;
       if (s == seen_set[n] && u == seen_updates[n]) begin
+        status_floor[n] = 2 * issued[n] - STATUS_AGE_WORDS;
         continue;
       end
       if (s != (seen_set[n] + 1) % 16 || u != (seen_updates[n] + 1) % 256) begin
@@ -1019,17 +1063,18 @@ module rxeq_tb;
         clear_cache(n, s);
         set_weights[n][s] = w;
         set_known[n][s] = 1'b1;
+        poll_low[n][s] = status_floor[n];
+        poll_high[n][s] = 2 * returned[n];
         seen_set[n] = s;
         seen_updates[n] = u;
         updates_seen[n]++;
         flow_mark[n][s] = words_checked;
         flow_cycle[n][s] = cycle;
-        $display("bench: lane %0d set %0d (update %0d) weights %h in cycle %0d", n, s, u, w, cycle);
-        if (u == 1 && predict_ok[n] && !predict_done[n]) begin
-          check_first_update(n, w);
-        end else if (u == 2 && predict_ok[n] && predict_done[n]) begin
-          check_second_update(n, w);
-          second_done[n] = 1'b1;
+        $display("bench: lane %0d set %0d (update %0d) weights %h in cycle %0d, switch within slicer words %0d to %0d",
+                 n, s, u, w, cycle, poll_low[n][s], poll_high[n][s]);
+        if (predict_ok[n] && checked_updates[n] == u - 1) begin
+          check_update(n, u, w);
+          checked_updates[n] = u;
         end
       end
     end
@@ -1065,8 +1110,7 @@ module rxeq_tb;
   function automatic void crst_released();
     for (int n = 0; n < 4; n++) begin
       predict_ok[n] = 1'b1;
-      predict_done[n] = 1'b0;
-      second_done[n] = 1'b0;
+      checked_updates[n] = 0;
       predict_k_low[n] = 2 * word_count[n] - 8;
     end
   endfunction
@@ -1883,24 +1927,44 @@ module rxeq_tb;
       if (updates_seen[n] < train_updates) begin
         fail($sformatf("lane %0d made %0d weight updates", n, updates_seen[n]));
       end
-      if (!predict_done[n] || !second_done[n]) begin
-        fail($sformatf("lane %0d updates were not checked against the model", n));
+      if (checked_updates[n] < train_updates) begin
+        fail($sformatf("lane %0d: %0d of its updates were checked against the model", n, checked_updates[n]));
       end
-      $display("bench: lane %0d set 1 took effect at slicer word %0d to %0d", n, found_lo[n][1], found_hi[n][1]);
     end
+
+    // Training stops here, so that no set arrives which the run would
+    // have to wait for.
+    ring_write(NODE_TOP, REG_CTRL, 1);
 
     // flow after the last switches
     begin
-      int last;
+      int  last;
+      bit  done;
       last = 0;
       for (int n = 0; n < 4; n++) begin
         last = (flow_cycle[n][seen_set[n]] > last) ? flow_cycle[n][seen_set[n]] : last;
       end
-      while (cycle < last + FLOW_CYCLES) begin
+      done = 1'b0;
+      while (!done && cycle < last + FLOW_CYCLES) begin
         run(100);
         check_flow(1'b0);
+        done = 1'b1;
+        for (int n = 0; n < 4; n++) begin
+          done &= words_checked - flow_mark[n][seen_set[n]] >= FLOW_WORDS && base_set[n] == seen_set[n];
+        end
       end
       check_flow(1'b1);
+    end
+
+    // decisions past every switch
+    for (int n = 0; n < 4; n++) begin
+      if (base_set[n] != seen_set[n] || pending[n]) begin
+        fail($sformatf("lane %0d: decisions were checked up to set %0d of %0d", n, base_set[n], seen_set[n]));
+      end
+      for (int s = 1; s <= seen_set[n]; s++) begin
+        $display("bench: lane %0d set %0d took effect at slicer word %0d to %0d", n, s, found_lo[n][s],
+                 found_hi[n][s]);
+      end
     end
     run(300);
     expect_training_clean("training");
@@ -2330,10 +2394,10 @@ module rxeq_tb;
       seed = 1;
     end
     if (!$value$plusargs("step_shift=%d", train_step_shift)) begin
-      train_step_shift = 5;
+      train_step_shift = 7;
     end
     if (!$value$plusargs("updates=%d", train_updates)) begin
-      train_updates = 2;
+      train_updates = 4;
     end
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       cclk_ps = period_ns * 1000.0;
