@@ -1997,10 +1997,13 @@ module rxeq_tb;
       check_flow(1'b1);
     end
 
-    // decisions past every switch
+    // decisions past every switch, or past the first where lock is lost
     for (int n = 0; n < 4; n++) begin
-      if (base_set[n] != seen_set[n] || pending[n]) begin
+      if (train_step_shift >= LOCK_STEP_SHIFT && (base_set[n] != seen_set[n] || pending[n])) begin
         fail($sformatf("lane %0d: decisions were checked up to set %0d of %0d", n, base_set[n], seen_set[n]));
+      end
+      if (train_step_shift < LOCK_STEP_SHIFT && base_set[n] < 1) begin
+        fail($sformatf("lane %0d: decisions were not checked past the first switch", n));
       end
       for (int s = 1; s <= seen_set[n]; s++) begin
         $display("bench: lane %0d set %0d took effect at slicer word %0d to %0d", n, s, found_lo[n][s],
