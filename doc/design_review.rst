@@ -92,7 +92,9 @@ whether the covering test or run has passed, and it is updated from the runs.
        interval is at least 12 groups.
      - ``test=train`` (gradients and weights against the model over several
        update intervals)
-     - passed; the second update is matched over candidate switch points
+     - passed; at STEP_SHIFT 7 four updates a lane are matched over
+       candidate switch points, the masters to within 0.38 of a step by the
+       fourth
    * - R8
      - A 3-bit control crossing bit by bit from 011 to 100 can show any code
        for a cycle. A ring reset alone returns running ``cclk`` controls to
@@ -180,6 +182,9 @@ whether the covering test or run has passed, and it is updated from the runs.
      - medium
      - The engine discards a record whose set is neither the lane's current
        nor its previous one and counts it in ``STALE_N``.
-     - ``test=train`` with a lane outage during training (``STALE_N`` and
-       weights against the model)
-     - open: the ports cannot produce a stale record with UPD_GROUPS of 12 or more, so the bench only checks STALE_N = 0
+     - ``tests/stale/run.sh``, the engine with the weight sets driven
+       directly (``STALE_N`` and group sums against the records); the
+       testbench checks that ``STALE_N`` stays 0
+     - passed; the ports cannot produce a stale record (*Interface of
+       muharraq-rxeq*, section Training), so the discard is shown by the
+       engine's own test
