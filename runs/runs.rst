@@ -153,6 +153,52 @@ the record names sign-off). Hold is the worst over both corners.
      - 70,214
      - 66.6% placed
      - :doc:`second_routed_pass`
+   * - O1 to O3
+     - ``rxeq_top``
+     - placement, O3 global route
+     - -222.2, -153.0, -22.3 (placement)
+     - -66,430, -72,091, -518
+     - not run
+     - O3: 13,354 tracks, stopped
+     - not run
+     - 70,214
+     - 71.7% over band and strip (O3)
+     - :doc:`top_outline`
+   * - L7
+     - ``rxeq_lane``
+     - routed, full sign-off
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`third_routed_pass`
+   * - T8
+     - ``rxeq_top``
+     - routed, full sign-off
+     - +4.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 70,214
+     - 66.6% placed
+     - :doc:`third_routed_pass`
+
+   * - L8
+     - ``rxeq_lane``
+     - routed, full sign-off, ``SIGNOFF PASS``
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`third_routed_pass`
+
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
 top, as the plan defines it.

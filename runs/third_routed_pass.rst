@@ -67,3 +67,19 @@ The worst setup slack is +4.3 ps at the slow corner in ``func``, on the
 Sign-off, partition (L7): ``SIGNOFF OPEN rxeq_lane: 27 passed; open:
 mutants``, setup +21.1 ps and hold +9.3 ps, as L6. Its mutants check ran the
 bench of that time, 23 of 30.
+
+Sign-off, partition (L8), the same layout with the bench of commit
+``93e13e2`` (the new skew, ring, training and stale-record checks, and the
+train run at STEP_SHIFT 7):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 36 of the die's 153 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The mutants caught are 28 of 30 over all modules and 17 of 20 in control
+logic. The bench's runs took 83 s in that run, on a machine running three
+other sign-off jobs, against the 40 s that the design description allows
+(``signoff/pending``, ``bench_time``).
