@@ -177,7 +177,7 @@ the record names sign-off). Hold is the worst over both corners.
      - :doc:`third_routed_pass`
    * - T8
      - ``rxeq_top``
-     - routed, full sign-off
+     - routed, sign-off in parts
      - +4.3 (sign-off)
      - 0
      - +11.1 (sign-off)

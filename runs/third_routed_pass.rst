@@ -5,8 +5,10 @@ T8 is the top of the RTL freeze with the grid that the second pass named as
 next, and with each lane's macro group moved so that its weight bank stands
 under one of the chip's M9 straps. L7 is the partition rebuilt from the same
 sources as L6. Both were built from commit ``e1a2735`` (the layout of both
-levels is unchanged since), the partition first, and judged by the whole
-sign-off command.
+levels is unchanged since), the partition first. The partition was judged
+by the whole sign-off command. The top's whole run stopped after 90 minutes,
+when the machine ran out of memory beside three other runs, so its checks
+were run in parts (below).
 
 What changed, and why:
 
@@ -49,16 +51,32 @@ Placement WNS was -23.4 ps, against -48.6 ps in T7, and the flow's final
 report gave setup +0.9 ps and hold +11.7 ps. Global routing ended without
 overflow and detailed routing with no violation.
 
-Sign-off, top (T8), with every layout check run in one command of its own and
-again in the whole run:
+Sign-off, top (T8). The whole run reached these lines before it was stopped:
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed
-   PASS  routing      5 of 5 items passed
-   PASS  ir           3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  crossings    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed, 443 s
+   PASS  equiv        6 of 6 items passed, 1483 s
+   PASS  electrical   13 of 13 items passed, 1486 s
+   PASS  slack        42 of 42 items passed, 1506 s
+   PASS  corners      11 of 11 items passed, 1524 s
+   PASS  lvs          7 of 7 items passed, 1905 s
+   PASS  routing      5 of 5 items passed, 3037 s
+   PASS  power        8 of 8 items passed, 3104 s
+   PASS  macros       15 of 15 items passed, 3145 s
+   PASS  ir           2 of 2 items passed, 3511 s
+   PASS  rtl          7 of 7 items passed, 3782 s
+   PASS  gatesim      24 of 24 items passed, 4772 s
+   ERROR sdc          0 of 1 items passed, 5413 s
+         error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+``sdc``, ``exceptions``, ``constrained`` and ``clocks`` share one audit of
+the constraints, which walks every port's paths through the flat top. In
+three runs on a loaded machine the time-out struck when it had written the
+1,116th of 1,157 ports. The configuration now gives the top twice the
+time-outs (``patience = 6``). The bench, coverage and gate-level checks of
+that run used a bench that changed while it ran, and the function checks
+were run again on their own (below).
 
 The worst setup slack is +4.3 ps at the slow corner in ``func``, on the
 ``crst_n`` path to ``u_lane3`` (a maximum delay), and the worst hold slack is
@@ -83,3 +101,16 @@ The mutants caught are 28 of 30 over all modules and 17 of 20 in control
 logic. The bench's runs took 83 s in that run, on a machine running three
 other sign-off jobs, against the 40 s that the design description allows
 (``signoff/pending``, ``bench_time``).
+
+Function checks of the top, run on their own with the bench of commit
+``93e13e2``:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 415 s
+   PASS  coverage     3 of 3 items passed, 434 s
+   FAIL  mutants      2 of 3 items passed, 1964 s
+         fail pending/all: nothing fails under the pending row rxeq_top:mutants:all: remove the row
+
+The mutants caught are 26 of 30 over all modules (one more proved
+equivalent) and 18 of 20 in control logic, so the row is removed.
