@@ -202,3 +202,28 @@ the record names sign-off). Hold is the worst over both corners.
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
 top, as the plan defines it.
+
+CI trials
+---------
+
+``make ci`` on a clean clone with an empty HOME, as a landing runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - result
+     - note
+   * - ``482bd17``
+     - 1 h 59 min
+     - 23 passed, 2 failed
+     - the floorplan check read a stale LEF path (mended in ``781a290``)
+   * - ``bb3ec0d``
+     - 1 h 56 min
+     - 26 passed, 1 failed
+     - the top's layout checks now run beside the project's checks, with the
+       flow done after 34 minutes; their constraint audit timed out after
+       60 minutes, on a machine running three other sign-off jobs (the top's
+       time-outs are doubled since)
+
