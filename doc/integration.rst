@@ -9,15 +9,10 @@ of muharraq-rxeq*, and its floorplan and clock trees in *Plan of
 muharraq-rxeq*.
 
 Every figure and table in these notes comes from our run of ``make handoff``,
-``make check-model`` and ``make trial-instance`` (run H1) on the routed build
-of the floorplan before the change to a 1.7:1 outline, whose die is
-374.976 x 249.48 um. The tables marked *generated* are copies of files that
-``make handoff`` writes, and ``make integration-doc`` copies them in again. The
-outline, the pin positions, the strap positions, the clock figures and the port
-budgets all change with the new floorplan, so the integrator must rebuild the
-views and run ``make integration-doc`` on the new build before these notes are
-handed over. The figures in the text that must then be refreshed by hand are
-marked (H1).
+``make check-model`` and ``make trial-instance`` (run H2) on the routed build
+of run T8, whose die is 374.976 x 249.48 um (commit ``e1a2735``). The tables
+marked *generated* are copies of files that ``make handoff`` writes, and
+``make integration-doc`` copies them in again after a rebuild.
 
 Views
 -----
@@ -82,8 +77,8 @@ port: the budget plus the reference register's late arrival for an input's
 setup, plus its early arrival for hold, and less its early or late arrival for
 an output. That is why the files come one for each corner. The run that writes
 them times every port both ways and fails if a number gives more slack than the
-reference register. At the outputs the numbers are up to 31.7 ps (slow), 18.8
-ps (typical) and 12.6 ps (fast) more pessimistic (H1), because a number at the
+reference register. At the outputs the numbers are up to 45.9 ps (slow), 27.9
+ps (typical) and 21.8 ps (fast) more pessimistic, because a number at the
 port cannot carry the credit for the clock path that the launching and the
 reference register share. At the inputs both forms agree. The SDC's 5% derates
 apply to the timing model as to any cell, and with them the model gives the
@@ -100,7 +95,7 @@ bounded by ``set_max_delay -ignore_clock_latency``, which the model cannot
 follow because its arcs count from the clock port, so there the model may only
 be pessimistic.
 
-The largest differences in run H1 were these, all within the tolerance. No
+The largest differences in run H2 were these, all within the tolerance. No
 port was timed on one side only.
 
 .. list-table::
@@ -111,16 +106,16 @@ port was timed on one side only.
      - ``shift``
      - reset ports, model pessimistic by
    * - slow
-     - -2.6 ps (``lane1_data[88]`` setup)
-     - +3.7 ps (``scan_in[5]`` hold)
+     - -2.6 ps (``lane2_data[88]`` setup)
+     - +4.7 ps (``scan_in[4]`` hold)
      - up to 409.1 ps
    * - typical
-     - -2.6 ps (``lane3_data[90]`` setup)
-     - -3.8 ps (``scan_in[5]`` setup)
+     - -2.6 ps (``lane0_data[90]`` setup)
+     - -4.5 ps (``scan_in[5]`` setup)
      - up to 264.6 ps
    * - fast
-     - -2.2 ps (``lane1_data[94]`` setup)
-     - -3.5 ps (``scan_in[5]`` setup)
+     - -2.2 ps (``lane0_data[94]`` setup)
+     - -3.9 ps (``scan_in[5]`` setup)
      - up to 181.2 ps
 
 A negative difference means the model gives less slack than the block. The
@@ -138,8 +133,8 @@ scan inputs' setup, and checks every model for a setup arc at each input.
 model with the first setup table of ``lane0_data[0]`` raised by 50 ps, and
 expects it to miss.
 
-In run H1 it missed at that port alone, by 12.1 ps (block 409.1 ps, model
-397.0 ps). Less than the 50 ps shows at the port's worst setup because only
+In run H2 it missed at that port alone, by 12.0 ps (block 409.2 ps, model
+397.1 ps). Less than the 50 ps shows at the port's worst setup because only
 one of its two setup tables was raised.
 
 Trial instance
@@ -154,7 +149,7 @@ placement and times the boundary with the model and the SDC of each mode and
 corner. The SDC's eight exceptions on inner pins of the block are left out,
 because a model has no inner pins.
 
-Every boundary path met in run H1:
+Every boundary path met in run H2:
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +160,32 @@ Every boundary path met in run H1:
      - hold
    * - ``func``
      - slow
-     - +7.4 ps at ``dec_valid``
-     - +79.6 ps at ``ring_in_valid``
+     - +10.1 ps at ``dec_data[50]``
+     - +80.7 ps at ``ring_in_data[5]``
    * - ``func``
      - typical
-     - +122.2 ps at ``dec_data[63]``
-     - +46.8 ps at ``ring_in_valid``
+     - +129.3 ps at ``dec_data[50]``
+     - +48.7 ps at ``ring_in_data[5]``
    * - ``func``
      - fast
-     - +178.7 ps at ``dec_data[68]``
-     - +28.9 ps at ``ring_in_valid``
+     - +194.5 ps at ``dec_data[50]``
+     - +30.5 ps at ``ring_in_data[5]``
    * - ``shift``
      - slow
-     - +3966.1 ps at ``scan_out[4]``
-     - +75.3 ps at ``scan_in[8]``
+     - +3886.5 ps at ``scan_out[4]``
+     - +80.7 ps at ``ring_in_data[5]``
    * - ``shift``
      - typical
-     - +4276.9 ps at ``scan_out[8]``
-     - +42.8 ps at ``scan_in[8]``
+     - +4228.5 ps at ``scan_out[4]``
+     - +48.7 ps at ``ring_in_data[5]``
    * - ``shift``
      - fast
-     - +4420.9 ps at ``scan_out[8]``
-     - +24.5 ps at ``scan_in[8]``
+     - +4412.7 ps at ``scan_out[4]``
+     - +30.5 ps at ``ring_in_data[5]``
 
 The decisions are the tight interface. The block's own output timing leaves
 the budget with little room at the slow corner, and the trial's load buffer
-(59 ps on ``dec_valid``) takes most of what is left, so the chip should
+takes most of what is left, so the chip should
 register ``dec_data`` and ``dec_valid`` close to the north edge. The trial
 places the chip's pins straight out from the block's, on the same layer.
 
@@ -219,9 +214,8 @@ with vias at the crossings. The block's static IR figures assume M9 straps of
 each rail on a 43.2 um pitch, running north to south, with each rail fed only
 at the crossings of those M9 straps with its own M8 straps. A sparser M9 pitch
 raises the drop inside the block, and the chip's own drop down to the M8 straps
-adds to it. The README gives the static IR figures of the build with M8 straps
-10.8 um apart a rail. The build of run H1 has them 5.4 um apart, and we took no
-static IR figure from it.
+adds to it. With that feed the static drop of this build is 1.46% on VDD and 1.47% on
+VSS at the top and 0.70% inside a partition (runs T8 and L8).
 
 Clocks
 ------
@@ -260,8 +254,8 @@ pin of the flat block, the partitions included, with the block's 5% derates.
 The earliest leaf takes the early arrival and the latest leaf the late one. The
 chip balances its own registers that talk to the block against this insertion.
 The model's clock-tree path at the port transition is shorter than the flat
-latest leaf at every corner (for ``cclk`` at the slow corner 279.0 against
-333.7 ps, H1), so the chip should balance against the flat figures. This table
+latest leaf at every corner (for ``cclk`` at the slow corner 377.2 against
+432.6 ps), so the chip should balance against the flat figures. This table
 is *generated*.
 
 .. include:: integration_clocks.rst
@@ -336,7 +330,7 @@ Estimates
 
 The SRAMs have a typical view only, and the block's constraints take their
 own delays with a 10% derate at every corner. The run that writes the SDC
-lists the SRAMs on the worst path of every port, and in run H1 no such path
+lists the SRAMs on the worst path of every port, and in run H2 no such path
 passed one, in either mode at any corner. The port budgets, the model's port
 arcs and the trial's boundary figures therefore do not rest on that view. The block's internal slack, the
 model's ``minimum_period`` of ``cclk`` and the SRAMs' share of the static IR
@@ -359,6 +353,7 @@ What is frozen
    * - port budgets from the mean clock arrival
      - frozen
    * - die outline, pin coordinates and straps
-     - changing to a 1.7:1 outline of about 399 x 235 um
+     - 374.976 x 249.480 um (1.50:1); a 1.7:1 outline did not route
+       (*Plan of muharraq-rxeq*, section Outline and utilization)
    * - timing model, insertion and the budgets as numbers
-     - open until the routed block on the new outline signs off
+     - from run T8; open until the top signs off as a whole
