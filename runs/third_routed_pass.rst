@@ -114,3 +114,10 @@ Function checks of the top, run on their own with the bench of commit
 
 The mutants caught are 26 of 30 over all modules (one more proved
 equivalent) and 18 of 20 in control logic, so the row is removed.
+
+Hand-off views of these levels (run H2): ``make check-model`` found the
+timing models within 4.7 ps of the flat block at every port, in both modes at
+the three corners, and a model with one setup table raised by 50 ps missed
+by 12.0 ps at that port. ``make trial-instance`` met every boundary path,
+with the worst setup +10.1 ps at ``dec_data[50]`` at the slow corner.
+
