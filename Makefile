@@ -391,10 +391,19 @@ trial-instance: $(foreach run,$(TRIAL_RUNS),$(TRIAL)/$(run).log)
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, the
 # partition first, and the project's own checks.
+# The flat top has about 330,000 cells, and its checks ran out of memory with
+# more jobs beside other runs: four at a time fit. SIGNOFF_FLAGS takes
+# --release (the release bars) and --record (figures into runs/signoff.csv).
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+# Every step runs even when one before it fails, so that one run gives each
+# level's verdict; make fails at the end if any did.
 signoff: all
-	signoff run signoff/rxeq_lane.toml
-	signoff run signoff/rxeq_top.toml
-	$(MAKE) checks
+	@rc=0; \
+	signoff run signoff/rxeq_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
+	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
+	$(MAKE) checks || rc=1; \
+	exit $$rc
 
 .DELETE_ON_ERROR:
 .PHONY: all clean-lane clean-top FORCE
