@@ -20,16 +20,16 @@ rxeq_top,bench_cycles,4910
 rxeq_top,bench_idle_cycle_pct,5.543
 rxeq_top,bench_latency_max_cycles,14
 rxeq_top,bench_symbols_per_valid_cycle,20
-rxeq_top,cell_area_um2,14038.8
+rxeq_top,cell_area_um2,14367.4
 rxeq_top,core_area_um2,92204.9
 rxeq_top,die_area_um2,93549
 rxeq_top,excepted_endpoints,4306
 rxeq_top,exceptions,18
-rxeq_top,hold_slack_ns,0.011878
+rxeq_top,hold_slack_ns,0.01113
 rxeq_top,max_delays_ns,17.217
 rxeq_top,period_ns,0.711111
-rxeq_top,power_mw,153.813
-rxeq_top,setup_slack_ns,0.017167
+rxeq_top,power_mw,270.174
+rxeq_top,setup_slack_ns,0.004253
 rxeq_top,synth_cells,70198
 rxeq_top,timed_endpoints,79978
-rxeq_top,wire_length_um,651067
+rxeq_top,wire_length_um,646694
