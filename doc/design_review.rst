@@ -111,8 +111,8 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The band grows and first synthesis sets the outline. The merge FIFOs
        stay small (8 words, 24 after S2, which the plan's outline includes).
      - first synthesis cell count of the top, placed top utilization
-     - measured: 70,486 cells at the top, band 66.6% at placement, 69.3%
-       routed (run T6)
+     - measured: 70,214 cells at the top's synthesis and the band 66.6% at
+       placement (run T8); 69.3% routed in run T6
    * - R10
      - Twelve macros with their pin channels need about 200 um of band.
        Centred, they cover the band over lanes 1 and 2 and leave slivers for
@@ -133,8 +133,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        placed beside their multipliers.
      - placed slow-corner timing of the partition, worst paths from weight
        registers
-     - passed routed, +20.2 ps at the flow's slow corner and +26.6 ps at
-       sign-off (run L5)
+     - passed routed, +21.1 ps at sign-off (run L8; +26.6 ps in run L5)
    * - R12
      - ASAP7 has no flop with a synchronous reset. Resetting all flops puts a
        gate in front of each D, about 13% of a partition's cells.

@@ -121,3 +121,7 @@ the three corners, and a model with one setup table raised by 50 ps missed
 by 12.0 ps at that port. ``make trial-instance`` met every boundary path,
 with the worst setup +10.1 ps at ``dec_data[50]`` at the slow corner.
 
+
+The top's whole sign-off run, with the constraint, ``drc`` and ``levels``
+checks that have no finished run above, was made at the release on the same
+layout (runs T9 and T10, *Release sign-off*).
