@@ -186,7 +186,6 @@ the record names sign-off). Hold is the worst over both corners.
      - 70,214
      - 66.6% placed
      - :doc:`third_routed_pass`
-
    * - L8
      - ``rxeq_lane``
      - routed, full sign-off, ``SIGNOFF PASS``
@@ -198,6 +197,39 @@ the record names sign-off). Hold is the worst over both corners.
      - 56,373
      - 71.7% placed
      - :doc:`third_routed_pass`
+   * - L9
+     - ``rxeq_lane``
+     - release sign-off, clean clone, ``SIGNOFF PASS``
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`release`
+   * - T9
+     - ``rxeq_top``
+     - release sign-off, clean clone, ``SIGNOFF FAIL`` on ``record`` only
+     - +4.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 70,214
+     - 66.6% placed
+     - :doc:`release`
+   * - T10
+     - ``rxeq_top``
+     - release sign-off with the record renewed, ``SIGNOFF PASS``
+     - +4.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 70,214
+     - 66.6% placed
+     - :doc:`release`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
