@@ -1,8 +1,9 @@
 Release sign-off
 ================
 
-L9 and T9 are the sign-off of release 1.0: ``make signoff SIGNOFF_FLAGS=--release``
-on a clean clone of commit ``28f41c9``, with its build folder empty at the
+L9 and T9 are the sign-off of release 1.0: ``make signoff THREADS=8
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``28f41c9``, with its build folder empty at the
 start. It rebuilt both levels from the committed files (12 minutes at eight
 threads), ran the sign-off command with the release bars on the partition and
 then on the top, four jobs at a time, and then the project's checks
