@@ -229,7 +229,7 @@ $(eval $(call level-rules,top))
 # channels, routing layers and chains, the routed netlists against the RTL, the
 # scan shift and four-state simulations, and timing, clock trees and Gray buses
 # across the hierarchy at both corners in both modes.
-.PHONY: check-lane check-top check-flat check-scan check-fourstate checks signoff
+.PHONY: check-lane check-top check-flat check-scan check-fourstate check-survivors checks signoff
 check-lane: lane-handoff
 	$(PYTHON) scripts/physical.py utilization rxeq_lane $(lane_DIR)/6_place.def
 	$(foreach check,slvt layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_lane $(lane_FINAL)/rxeq_lane.def \
@@ -256,7 +256,10 @@ check-scan: lane-handoff top-handoff
 check-fourstate:
 	bash tests/fourstate/run.sh
 
-checks: check-lane check-top check-flat check-scan check-fourstate
+check-survivors:
+	bash tests/survivors/run.sh
+
+checks: check-lane check-top check-flat check-scan check-fourstate check-survivors
 
 # HAND-OFF
 # What the chip team takes from the routed levels: the top's GDS with the

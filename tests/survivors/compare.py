@@ -1,0 +1,120 @@
+"""Compare the port traces of the committed RTL with those of each mutant.
+
+usage: python3 tests/survivors/compare.py BUILD_DIR
+
+A trace line is "c TIME DEC_VALID DEC_DATA SCAN_OUT" at a rising cclk edge or
+"g TIME RING_OUT_VALID RING_OUT_DATA" at a rising rgclk edge. Two traces are
+the same when every line is equal, unknown bits included. The expectation of
+each mutant is the analysis in README.rst; a run that is missing, crashed or
+ended without a bench verdict fails the check.
+"""
+
+import os
+import sys
+
+RUNS = 12
+EXPECTED = {
+    "lane_token_reset": "same",
+    "lane_crst_stage": "same",
+    "lane_attach": "same",
+    "eb_overflow_late": "same",
+    "align_delay_command": "same",
+    "control_attach_both": "differs",
+}
+
+
+def verdict(build, variant, number):
+    base = os.path.join(build, "runs", f"{variant}.{number}")
+    try:
+        with open(base + ".status") as f:
+            status = int(f.read().strip())
+        with open(base + ".log") as f:
+            log = f.read()
+    except (OSError, ValueError) as error:
+        return None, f"no result ({error})"
+    if "BENCH PASS" in log:
+        return status, "PASS"
+    if "BENCH FAIL" in log:
+        return status, "FAIL"
+    return None, f"no verdict (exit {status})"
+
+
+def trace(build, variant, number):
+    path = os.path.join(build, "runs", f"{variant}.{number}.trace")
+    with open(path) as f:
+        return f.read().splitlines()
+
+
+def difference(clean, other):
+    """Returns (differing lines, of them cclk lines with dec_valid high, rgclk lines, length mismatch)."""
+    lines = valid = ring = 0
+    for a, b in zip(clean, other):
+        if a == b:
+            continue
+        lines += 1
+        fa = a.split()
+        fb = b.split()
+        if fa[0] == "g" or fb[0] == "g":
+            ring += 1
+        elif fa[2] != "0" or fb[2] != "0":
+            valid += 1
+    return lines, valid, ring, len(clean) != len(other)
+
+
+def main():
+    build = sys.argv[1]
+    failed = False
+    clean = {}
+    for number in range(1, RUNS + 1):
+        status, result = verdict(build, "clean", number)
+        if result != "PASS" or status != 0:
+            print(f"survivors: FAIL the committed RTL in run {number}: {result}")
+            failed = True
+            continue
+        try:
+            clean[number] = trace(build, "clean", number)
+        except OSError as error:
+            print(f"survivors: FAIL no trace of the committed RTL in run {number}: {error}")
+            failed = True
+    if failed:
+        return 1
+    print(f"{'mutant':22} {'runs same':>9} {'differ':>6} {'lines':>6} {'valid':>6} {'ring':>5}  bench  expected  result")
+    for variant, expected in EXPECTED.items():
+        same = differ = lines = valid = ring = 0
+        benches = set()
+        broken = []
+        for number in range(1, RUNS + 1):
+            status, result = verdict(build, variant, number)
+            if result not in ("PASS", "FAIL"):
+                broken.append(f"run {number}: {result}")
+                continue
+            benches.add(result)
+            try:
+                other = trace(build, variant, number)
+            except OSError as error:
+                broken.append(f"run {number}: no trace ({error})")
+                continue
+            d_lines, d_valid, d_ring, d_length = difference(clean[number], other)
+            if d_lines == 0 and not d_length:
+                same += 1
+            else:
+                differ += 1
+                lines += d_lines + abs(len(clean[number]) - len(other))
+                valid += d_valid
+                ring += d_ring
+        found = "same" if differ == 0 else "differs"
+        ok = not broken and same + differ == RUNS and found == expected
+        failed |= not ok
+        print(f"{variant:22} {same:9} {differ:6} {lines:6} {valid:6} {ring:5}  {'/'.join(sorted(benches)):5}  "
+              f"{expected:8}  {'as expected' if ok else 'FAIL'}")
+        for line in broken:
+            print(f"    {variant} {line}")
+    if failed:
+        print("survivors: FAIL")
+        return 1
+    print("survivors: PASS, the five mutants leave every output unchanged in all twelve runs and the control changes them")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
