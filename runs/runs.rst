@@ -258,4 +258,9 @@ CI trials
        flow done after 34 minutes; their constraint audit timed out after
        60 minutes, on a machine running three other sign-off jobs (the top's
        time-outs are doubled since)
+   * - ``3dee633``
+     - 55 min 39 s
+     - passed
+     - the CI of a landing, as the landing reported it (3339 s); its log is
+       not kept, so the number of checks is not known here
 
