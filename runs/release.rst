@@ -1,6 +1,86 @@
 Release sign-off
 ================
 
+Release 1.1 (L10, T11)
+----------------------
+
+L10 and T11 are the sign-off of release 1.1, commit ``49539d0``: one ``make
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` on a clean clone of
+that commit, with its build folder empty at the start and nothing else
+running on the machine. It rebuilt both levels from the committed files (the
+build's files are dated 04:41 to 04:46, five minutes), ran the sign-off
+command with the release bars on the partition (25 minutes) and then on the
+top (78 minutes), six jobs at a time, and then the project's checks
+(``make checks``, 9 minutes). It exited 0 after 1 hour 56 minutes 34
+seconds, with at most 16.5 GB resident in one process. The GDS of both levels
+is byte for byte that of L8/T8 (MD5 ``1aa118f8...`` for the partition,
+``6a8836b4...`` for the top, the same in the working tree), so the layouts are
+those of releases 1.0 and 1.1 alike. Against release 1.0 the commit adds the
+run of the surviving mutants at the ports (``tests/survivors``, part of
+``make checks``) and text; the design, the bench and the constraints are
+unchanged.
+
+.. code-block:: text
+
+   signoff 1.6d: rxeq_lane (block, asap7)
+   PASS  lvs          7 of 7 items passed, 183 s
+   PASS  slack        36 of 36 items passed, 268 s
+   PASS  corners      11 of 11 items passed, 268 s
+   PASS  bench        17 of 17 items passed, 748 s
+         note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+   PASS  sdc          22 of 22 items passed, 799 s
+   PASS  routing      6 of 6 items passed, 842 s
+   PASS  coverage     3 of 3 items passed, 992 s
+   PASS  ir           2 of 2 items passed, 1149 s
+   PASS  drc          3 of 3 items passed, 1240 s
+         note: the deck ran on 36 of the die's 153 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1272 s
+   PASS  mutants      2 of 2 items passed, 1532 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rxeq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: rxeq_top (block, asap7)
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  lvs          7 of 7 items passed, 918 s
+   PASS  slack        42 of 42 items passed, 919 s
+   PASS  bench        20 of 20 items passed, 1497 s
+         note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+   PASS  routing      5 of 5 items passed, 1804 s
+   PASS  power        8 of 8 items passed, 1853 s
+         note: each rxeq_lane counts with the 29.16 mW of its own run
+   PASS  ir           2 of 2 items passed, 2109 s
+   PASS  gatesim      24 of 24 items passed, 2794 s
+   PASS  sdc          25 of 25 items passed, 3151 s
+   PASS  drc          3 of 3 items passed, 4445 s
+         note: the deck ran on 190 of the die's 950 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4648 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   survivors: PASS, the five mutants leave every output unchanged in all twelve runs and the control changes them
+
+Both levels' figures are those of L9 and T10. Partition: setup +21.1 ps
+(func, slow), hold +9.3 ps (fast), static drop 0.70%, 29.16 mW, mutants 28 of
+30 over all modules and 17 of 20 in control logic (3 more proved
+equivalent), coverage 100% of lines and 99.3% of branches. Top: setup +4.3 ps,
+hold +11.1 ps, static drop 1.46% on VDD and 1.47% on VSS, 270.17 mW with the
+four partitions (an estimate: the SRAMs' power is their datasheet figure),
+646,694 um of wire, mutants 26 of 30 and 18 of 20, coverage 99.5% of lines
+and 98.3% of branches. The survivors named are the same eleven as in L9 and
+T10. The project's checks all passed: the physical figures of both levels,
+flat timing, clock trees and Gray buses in both modes at both corners, the
+scan shift through all nine chains, the four-state start-up and the
+survivors' run at the ports (84 simulations in 83 s).
+
+The bench's runs took 51 s in the partition's run and 63 s in the top's,
+against the 40 s of the design description (``signoff/pending``,
+``bench_time``).
+
+Release 1.0 (L9, T9, T10)
+-------------------------
+
 L9 and T9 are the sign-off of release 1.0: ``make signoff THREADS=8
 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` on a clean clone of commit
 ``28f41c9``, with its build folder empty at the
@@ -18,7 +98,7 @@ project's own (cell counts, outline, bench weaknesses) and key no check of
 the command.
 
 Partition (L9)
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -55,7 +135,7 @@ weight registers' attach held at 1). Coverage 100% of lines and 99.3% of
 branches. The run took 42 minutes.
 
 Top (T9)
---------
+~~~~~~~~
 
 The top's run read the partition's run L9 for its levels check.
 
@@ -118,7 +198,7 @@ in the working tree, passed them too (5,557 s). The mutants caught are 26 of 30 
 all modules and 18 of 20 in control logic. The run took 2 hours 1 minute.
 
 Top (T10)
----------
+~~~~~~~~~
 
 ``signoff run signoff/rxeq_top.toml -j 6 --release`` in the same clone, pulled
 to commit ``cf74755`` (the record alone changed), with L9 as the partition's

@@ -230,6 +230,28 @@ the record names sign-off). Hold is the worst over both corners.
      - 70,214
      - 66.6% placed
      - :doc:`release`
+   * - L10
+     - ``rxeq_lane``
+     - release 1.1, one ``make signoff`` on a clean clone, ``SIGNOFF PASS``
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`release`
+   * - T11
+     - ``rxeq_top``
+     - release 1.1, the same ``make signoff``, ``SIGNOFF PASS``
+     - +4.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 70,214
+     - 66.6% placed
+     - :doc:`release`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
