@@ -285,4 +285,10 @@ CI trials
      - passed
      - the CI of a landing, as the landing reported it (3339 s); its log is
        not kept, so the number of checks is not known here
+   * - ``313db45``
+     - 54 min 27 s
+     - 28 passed, 0 failed
+     - ``.ci/run`` on a clean clone with an empty HOME and nothing else
+       running; the run of the surviving mutants at the ports took 93 s and
+       the top's layout checks finished beside the project's checks
 
