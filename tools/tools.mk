@@ -35,7 +35,7 @@ endef
 # corner or, given both, at the slow and the fast corner
 define layout-stage
 	@echo "$2 of $($1_DESIGN): $4"
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(or $($1_VARIANT),$($1_DESIGN)) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
 	    FAST_LIBS="$(if $5,$(FAST_LIBS) $($1_FAST_EXTRA_LIBS))" \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
@@ -59,7 +59,7 @@ endef
 # in a session of its own so that no other corner's delays leak into it
 define view-stage
 	@echo "$2 view of $($1_DESIGN)"
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(or $($1_VARIANT),$($1_DESIGN)) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$3" VIEW_CORNER=$2 \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
 	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_FLOW_SDC) \
@@ -74,7 +74,7 @@ endef
 # corner, from its extracted parasitics, in a session of its own
 define final-view
 	@echo "$2 view of routed $($1_DESIGN)"
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(or $($1_VARIANT),$($1_DESIGN)) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$3" VIEW_CORNER=$2 \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
 	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=$($1_FLOW_SDC) \
@@ -89,7 +89,7 @@ endef
 # and blocks' own layouts; the SRAM models have none
 define layout-gds
 	@echo "GDS of $($1_DESIGN): $3"
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(or $($1_VARIANT),$($1_DESIGN)) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
 	    INPUT=$(BUILD)/$($1_DESIGN)/9_final.odb CELL_GDS="$4" GDS=$3 \
@@ -102,7 +102,7 @@ endef
 define mode-sdc
 	@echo "$2 constraints of routed $($1_DESIGN)"
 	@mkdir -p $(BUILD)/$($1_DESIGN)/final
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$($1_DESIGN) DESIGN=$($1_DESIGN) \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(or $($1_VARIANT),$($1_DESIGN)) DESIGN=$($1_DESIGN) \
 	    SLOW_LIBS="$(SLOW_LIBS) $($1_EXTRA_LIBS)" \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $($1_EXTRA_LEFS)" \
 	    NETLIST=$(BUILD)/$($1_DESIGN)/1_synth.v SDC=constraints/$($1_DESIGN).$2.sdc \
@@ -177,7 +177,7 @@ endef
 define handoff-view
 	@echo "$1 timing model of routed rxeq_top"
 	@mkdir -p $(HANDOFF)/views
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=rxeq_top DESIGN=rxeq_top \
+	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(top_VARIANT) DESIGN=rxeq_top \
 	    SLOW_LIBS="$2" VIEW_CORNER=$1 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(top_EXTRA_LEFS)" \
 	    NETLIST=$(top_DIR)/1_synth.v SDC=$(top_FLOW_SDC) \
 	    INPUT=$(top_DIR)/9_final.odb SPEF=$(top_DIR)/9_final.spef \
