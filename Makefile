@@ -34,8 +34,20 @@ lane_BLACKBOXES :=
 lane_EXTRA_LEFS :=
 lane_EXTRA_LIBS :=
 
+# DERIVATIVE
+# DERIVATIVE=1 builds the top of the 1.7:1 outline, from its own design
+# description and layout settings, in a build folder of its own. Without it
+# make builds the top of release 1.1.
+DERIVATIVE ?= 0
+ifeq ($(DERIVATIVE),1)
+override BUILD := $(BUILD)/derivative
+top_VARIANT := rxeq_top_derivative
+else
+top_VARIANT := rxeq_top
+endif
+
 top_DESIGN := rxeq_top
-top_RTL := $(call design-files,rxeq_top)
+top_RTL := $(call design-files,$(top_VARIANT))
 top_SDC ?= constraints/rxeq_top.func.sdc
 top_FLOW_SDC ?= constraints/rxeq_top.flow.sdc
 top_PARAMETERS := HIDDEN=2
@@ -51,7 +63,7 @@ STAGE_SCRIPTS := flow/setup.tcl
 # content of what it reads changes
 define level-rules
 $1_DIR := $(BUILD)/$($1_DESIGN)
-$1_SETTINGS := flow/$($1_DESIGN)/config.tcl
+$1_SETTINGS := flow/$(or $($1_VARIANT),$($1_DESIGN))/config.tcl
 $1_CONSTRAINTS = $$($1_SDC) $$($1_FLOW_SDC) $$(wildcard constraints/$($1_DESIGN).tcl)
 $1_VIEWS = $$($1_EXTRA_LEFS) $$($1_EXTRA_LIBS)
 
