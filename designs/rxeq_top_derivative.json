@@ -28,10 +28,11 @@
     "rtl/rxeq_marker_match.sv",
     "rtl/rxeq_merge.sv",
     "rtl/rxeq_merge_fifo.sv",
-    "rtl/rxeq_ring_master.sv",
+    "rtl/derivative/rxeq_ring_master.sv",
+    "rtl/derivative/rxeq_weight_copy.sv",
     "rtl/rxeq_sram_cap.sv",
     "rtl/rxeq_sram_wt.sv",
-    "rtl/rxeq_top.sv",
+    "rtl/derivative/rxeq_top.sv",
     "rtl/rxeq_train.sv",
     "rtl/rxeq_wbank.sv",
     "rtl/rxeq_wupd.sv"
