@@ -252,6 +252,28 @@ the record names sign-off). Hold is the worst over both corners.
      - 70,214
      - 66.6% placed
      - :doc:`release`
+   * - O4a
+     - ``rxeq_top``, 1.69:1
+     - global route, stopped
+     - -33.0 (placement)
+     - -2,356
+     - not run
+     - 2,491 tracks after 41 iterations
+     - not run
+     - 70,214
+     - 80.5% over the band
+     - :doc:`band_demand`
+   * - O4b
+     - ``rxeq_top``, 1.69:1
+     - global route, stopped
+     - -18.8 (placement)
+     - -156
+     - not run
+     - 13,759 tracks after 29 iterations
+     - not run
+     - 73,376
+     - 80.7% over the band
+     - :doc:`band_demand`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the

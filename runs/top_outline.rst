@@ -94,5 +94,6 @@ supply pins on M5. Both change more than a floorplan, and neither was tried.
 The miss stands in ``signoff/pending`` (``die_aspect``).
 
 The three floorplans are in the history of ``flow/rxeq_top`` at commit
-5459ba8 (O3). The weight banks' placement under the chip's M9 straps was kept
+5459ba8 (O3). A fourth attempt, with the demand and supply measured, is in
+*Band demand at 1.7:1*. The weight banks' placement under the chip's M9 straps was kept
 for the 1.50:1 top.

@@ -1,0 +1,276 @@
+Band demand at 1.7:1
+====================
+
+The released top (T8) is 374.976 x 249.480 um. Three floorplans of 397.440 x
+235.440 um (1.69:1, O1 to O3, *Top outline at 1.7:1*) did not route. This
+record measures what crosses the band east to west against the tracks that
+carry it, and two more attempts on that outline, O4a with the release's RTL on
+a floorplan of lane columns and O4b with the status bus removed at its source.
+Neither routes, and the causes are measured below. Release 1.1 stays the
+default build.
+
+Method
+------
+
+``scripts/crossings.py`` reads a DEF and counts the nets that cross vertical
+lines in the band, by the units at their ends. On a routed DEF a net crosses
+where one of its horizontal wires in the band spans the line. On a placed DEF
+it crosses where its pins in the band (and, with ``--strip``, in the strip
+east of the partitions) lie on both sides. The units come from the names of
+the registers, SRAMs and partitions that a net reaches, looking through up to
+four unnamed cells. The supply is the horizontal tracks on M2, M4 and M6 in the
+band at each line, less those under supply straps and, on M2 and M4, those
+over a macro. ``scripts/congestion_bins.py`` bins the global router's
+congestion report by x and y. The lines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - x (um)
+     - where
+   * - L0, L1, L2, L3
+     - 47, 140, 234, 327
+     - through lane N's column; L1 and L3 cross an SRAM group on both outlines
+   * - L0/L1, L1/L2, L2/L3
+     - 94.176, 187.488, 280.8
+     - over the channels between partitions
+   * - L3/S
+     - 372
+     - the 1.69:1 strip's west edge
+
+Commands (T8 from a build of release 1.1's layout, O3 from commit 5459ba8, O4a
+from ``make DERIVATIVE=1`` at commit db16cb3 and O4b at commit 7ff490c)::
+
+   python3 scripts/crossings.py build/rxeq_top/9_final.def --band 173.904 \
+       --lines L0=47,L0/L1=94.176,L1=140,L1/L2=187.488,L2=234,L2/L3=280.8,L3=327
+   python3 scripts/crossings.py build/derivative/rxeq_top/6_place.def --band 173.904 \
+       --strip 370 --placed --lines ...,L3/S=372
+   python3 scripts/congestion_bins.py build/derivative/rxeq_top/8_route.congestion.rpt
+
+Demand
+------
+
+.. list-table:: Nets across each line
+   :header-rows: 1
+
+   * - run
+     - L0
+     - L0/L1
+     - L1
+     - L1/L2
+     - L2
+     - L2/L3
+     - L3
+     - L3/S
+   * - T8 routed wires
+     - 683
+     - 850
+     - 1,013
+     - 1,032
+     - 1,086
+     - 654
+     - 637
+     -
+   * - T8 placed
+     - 664
+     - 985
+     - 940
+     - 1,123
+     - 1,070
+     - 632
+     - 763
+     -
+   * - O3 placed
+     - 455
+     - 1,030
+     - 1,069
+     - 1,223
+     - 1,111
+     - 1,341
+     - 1,100
+     - 1,224
+   * - O4a placed
+     - 515
+     - 895
+     - 964
+     - 1,116
+     - 972
+     - 734
+     - 978
+     - 798
+   * - O4b placed
+     - 518
+     - 903
+     - 968
+     - 1,074
+     - 1,373
+     - 905
+     - 922
+     - 844
+
+On the routed T8 the wires across L1 are 189 on M2, 334 on M4 and 490 on M6.
+On T8 pin spans and routed wires agree within 17% at every line (8% at L1), so
+the placed counts stand for the demand of the layouts that were not routed.
+
+.. list-table:: Nets across L1 by bus (placed)
+   :header-rows: 1
+
+   * - bus
+     - T8
+     - O4a
+   * - the engine's own nets
+     - 491
+     - 474
+   * - capture reads
+     - 118
+     - 89
+   * - accumulates
+     - 7
+     - 37
+   * - weight streams to the engine
+     - 25
+     - 25
+   * - merge
+     - 116
+     - 49
+   * - alignment
+     - 7
+     - 26
+   * - status to the ring master
+     - 12
+     - 0
+   * - resets
+     - 53
+     - 58
+   * - scan
+     - 27
+     - 21
+   * - weight bank and update, capture writes, other
+     - 84
+     - 185
+   * - total
+     - 940
+     - 964
+
+The engine's own nets dominate at every line in the band's west half and the
+middle, because the engine fills the band between lane 1's and lane 2's SRAM
+groups and spills over both (on T8, 30.5%, 23.1%, 27.6% and 18.8% of its
+registers over the four columns). Its links to the lanes are 120 to 150 nets
+at a group. The ring master's status bus (678 bits) only counts east of the
+engine.
+
+Supply
+------
+
+.. list-table:: Free horizontal tracks at each line (M2 + M4 + M6)
+   :header-rows: 1
+
+   * - outline
+     - L0
+     - L1
+     - L1/L2
+     - L2
+   * - 1.50:1 (T8)
+     - 766 + 700 + 1,027 = 2,493
+     - 766 + 700 + 1,081 = 2,547
+     - 1,690 + 1,575 + 1,027 = 4,292
+     - 1,076 + 991 + 902 = 2,969
+   * - 1.69:1 (O4a)
+     - 453 + 407 + 830 = 1,690
+     - 453 + 407 + 896 = 1,756
+     - 1,378 + 1,282 + 830 = 3,490
+     - 764 + 698 + 717 = 2,179
+
+At a line through an SRAM group M2 and M4 are free only in the rows below the
+macros, 28 um of them on the 1.50:1 band and 14 um on the 1.69:1 band, so the
+supply there falls to 69%. T8 crosses L1 at 0.37 nets per free track and
+routes. O4a crosses it at 0.55. To cross at T8's ratio the demand at a group
+must fall by a third, to about 650 nets, and by about half for margin.
+
+Attempts O4a and O4b
+--------------------
+
+Both use the flow settings in ``flow/rxeq_top_derivative``: the die of O1 to
+O3, the partitions as released, each lane's SRAM group at the north edge of its
+own column as in the release (lane 3's group over its partition, not in the
+strip), the ring master in an exclusive region over the strip east of
+``u_lane3``, and the ring, scan and ``rgclk`` ports on the east edge at the
+height of ``u_lane3``'s ring pins. O4a (commit db16cb3) builds the release's RTL. O4b (commit 7ff490c) adds the
+change of the plan's *Status at its source*: the ring master rebuilds each
+lane's current weights from the lane's weight stream, and the engine's
+480-bit copy no longer crosses the band. The locked testbench passes on O4b's
+RTL in all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells at synthesis
+     - placement WNS / TNS (ps)
+     - band utilization
+     - first global routes
+     - after the last iteration
+     - overflow by x
+   * - T8
+     - 70,214
+     - -23.4 / -234
+     - 66.6%
+     - 21,738 tracks
+     - 0
+     -
+   * - O3 (again)
+     - 70,214
+     - -22.3 / -518
+     - 71.7% over band and strip
+     - 104,339 tracks
+     - 13,449 tracks, at the iteration limit
+     - 12,141 of horizontal at x 260 to 340 um
+   * - O4a
+     - 70,214
+     - -33.0 / -2,356
+     - 80.5%
+     - 107,692 tracks
+     - 2,491 tracks after 41 iterations, stalled
+     - 1,830 of 2,265 horizontal at x 120 to 160 um
+   * - O4b
+     - 73,376
+     - -18.8 / -156
+     - 80.7%
+     - 106,062 tracks
+     - 13,759 tracks after 29 iterations, stalled
+     - 13,274 of 13,722 horizontal at x 220 to 260 um
+
+.. code-block:: text
+
+   O4a  [INFO GRT-9038] Overflow of the first routes: 107692 tracks on 40496 gcell edges, 15595 edges short of tracks.
+   O4a  [INFO GRT-9038] Overflow: 2491 tracks on 2480 gcell edges, 8 edges short of tracks.
+   O4b  [INFO GRT-9038] Overflow of the first routes: 106062 tracks on 40713 gcell edges, 16262 edges short of tracks.
+   O4b  [INFO GRT-9038] Overflow: 13759 tracks on 8640 gcell edges, 46 edges short of tracks.
+
+The band utilization is the floorplan check's figure, the band's cells and
+SRAMs over the band. Both O4 runs also fail the check's side strip rule (27.65
+um against 10 um), which the 1.69:1 outline needs for its strip. The runs were
+stopped after global routing.
+
+Cause
+-----
+
+O4a puts each lane's SRAMs in its own column and the ring master beside its
+ports, and still does not route. Its overflow sits where the engine meets lane
+1's SRAM group, and in O4b, with the status bus gone and 440 fewer nets in the
+band's east half, it sits where the engine meets lane 2's group. Removing the
+status bus changed the demand at the groups by less than 1%. Two limits are
+measured:
+
+- The horizontal supply at a lane's SRAM group falls to 69% on the 1.69:1 band
+  while the demand there, about 960 nets, is that of the release. Most of it is
+  the engine's own wiring and its links to the lanes.
+- The band holds the release's cells at 80.5%, against 66.6% on the 1.50:1
+  band and a window of 60% to 72%. At 72% it could hold about 2,000 um2 less.
+
+What would serve is written into the plan (*Derivative at 1.7 to 1*): an
+engine of its own in each lane's column, which takes the engine's wiring and
+its links out of the lane groups, together with about 3,400 um2 less cell area
+in the band, because the tiles add about 1,400 um2. Neither was built in this
+attempt. The die aspect stays listed in ``signoff/pending`` at 1.50:1.
