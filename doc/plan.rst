@@ -437,6 +437,146 @@ nine points on each strap. ``flow/scripts/feed_points.py`` writes these
 points into the sign-off configuration from the built grid (``make
 top-feed``), and CI checks that they match it.
 
+Derivative at 1.7 to 1
+----------------------
+
+Release 1.1 stands on a 1.50 to 1 die. The chip's slot for the block is about
+1.7 to 1, so we are preparing a derivative on 397.440 x 235.440 um (1.69 to 1,
+93,573 um2) with the same function, partitions, pin edges and layer plan. Its
+band is 61.56 um tall, and a strip 22.464 um wide opens east of the partition
+row. ``make DERIVATIVE=1`` builds it from its own design description and layout
+settings in a build folder of its own, and the release stays the default.
+
+Demand and supply
+~~~~~~~~~~~~~~~~~
+
+Every east-west route of the top runs in the band, because over the partitions
+the top has only M7, which runs north to south. Where a line crosses a lane's
+SRAM group, M2 and M4 are blocked by the macros for 42 um of the band's height,
+so only M6 and the rows below the macros carry the traffic. The table gives the
+nets whose pins lie on both sides of a line through lane 1's SRAM group
+(x = 140 um) and the free horizontal tracks on that line (M2, M4 and M6 less
+the supply straps and the tracks under the macros), from *Band demand at 1.7:1*
+in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline
+     - nets across
+     - free tracks
+     - nets per track
+     - global route
+   * - T8 (release)
+     - 1.50 to 1
+     - 940
+     - 2,547
+     - 0.37
+     - converged
+   * - O4a
+     - 1.69 to 1
+     - 964
+     - 1,756
+     - 0.55
+     - 2,491 tracks over, stalled
+   * - O4b
+     - 1.69 to 1
+     - 968
+     - 1,756
+     - 0.55
+     - 13,759 tracks over, stalled
+
+To cross at the release's ratio the demand at a lane group must fall by a
+third, to about 650 nets. We aim at half, about 480, for margin. At the O4a
+line half of the demand is the engine's own wiring (474 nets), because the
+engine fills the band from lane 1's group to lane 2's and spills over both.
+The engine's links to the lanes add 151 (capture reads 89, accumulates 37,
+weight streams 25). Merge, alignment, status, resets and scan add the rest.
+
+Status at its source
+~~~~~~~~~~~~~~~~~~~~
+
+In the release the ring master takes every lane's current weights from the
+engine's copy, a bus of 480 bits from the middle of the band. In the
+derivative the ring master rebuilds each lane's current set from the weight
+stream that loads the lane (``wt_valid``, ``wt_data`` and ``wt_commit``, 10
+bits a lane), in a ``rxeq_weight_copy`` for each lane, and it sits in the east
+strip beside the ring ports and ``u_lane3``'s ring pins. The update sends a
+set in parameter order and commits it in a later cycle, so the copy shifts the
+writes in and takes the set at the commit, as the engine's copy does. The copy
+costs 960 registers. A status read returns a set at most one handshake round
+old, as before.
+
+This removes about 440 nets from the east half of the band. Run O4b measured
+it: the demand at the lane groups stayed at about 960 nets, and the overflow
+moved from lane 1's group to lane 2's. The status bus was not what limits the
+band.
+
+Training tiles
+~~~~~~~~~~~~~~
+
+The next step moves each lane's training path into its own column, so that
+records, weight sets and accumulates never leave it. A tile holds the lane's
+capture writer and banks, a record reader, an engine of its own, the lane's
+group sums and bursts, the weight bank controller, the weight update and the
+lane's weight sets with the stale check. The alignment control, the merge
+control and the ring master stay shared.
+
+A tile's engine runs at a quarter of the shared engine's rate. It takes a
+record in 16 cycles: four reads of the bank and 12 phases of two window
+positions. The shared engine takes a record in 4 phases of six positions and
+serves the four lanes in turn. Each lane still gets one record every 16 cycles, so a
+bank drains in 64 x 16 = 1,024 cycles and the hand-over keeps its 60 cycles.
+The group of 16 fresh records, the burst, the fold after ``UPD_GROUPS`` groups,
+the accumulate loop of 6 cycles with its bypass, the 20 symbols a valid cycle
+and the latency bound do not change. The gradient sums are integer sums over
+the same records, so every weight set is bit for bit that of the release. Only
+the cycle of a commit moves, which the interface leaves open. The interface's
+Training section will say that each lane's engine processes one of the lane's
+records every 16 cycles, and its bound on unread records of an old set will be
+worked out again for the tile's pipeline.
+
+.. list-table:: Estimates (cells at synthesis; units synthesized alone, no timing)
+   :header-rows: 1
+
+   * - unit
+     - release
+     - four tiles
+   * - engine datapath (window positions, products, pairs)
+     - 19,800 (6 positions)
+     - 4 x 6,600 (2 positions each)
+   * - record reader, weight sets and stale check
+     - 5,600
+     - 4 x 1,800
+   * - group sums and bursts
+     - 7,200 (one adder)
+     - 4 x 2,200 (an adder each)
+   * - training path in all
+     - 32,600
+     - 42,400
+   * - top
+     - 70,214
+     - about 80,000
+
+Across a lane group only merge, alignment, status, control, resets and scan
+remain, about 250 nets, a quarter of today's. The tiles cost about 9,800 cells
+and 1,400 um2, and that is their weak point, because the derivative's band is
+already too full. The floorplan check counts the band's cells and SRAMs over
+the band, and O4a placed the release's cells at 80.5% of the 61.56 um band
+(window 60% to 72%), with the ring master's 886 um2 in the strip. For 72% the
+band must shed about 2,000 um2 of cells, 16% of what it holds, before the
+tiles add theirs. A derivative therefore needs both the tiles and about
+3,400 um2 less cell area in the band, by smaller units or by logic that the
+data flow lets into the strip. The release's band, 75.6 um tall, holds the
+same cells at 66.6%.
+
+We did not take one engine on a pipelined lane bus. A bus carries one read
+stream where two lanes' streams meet at the engine's flanks, but across lane
+1's group lane 0's stream already runs alone, so the bus removes nothing there.
+One accumulate stream for four lanes would also make the lanes' bursts wait
+for each other, which the interface excludes.
+
 Derivations
 -----------
 
@@ -881,7 +1021,9 @@ ways (*Top outline at 1.7:1* in the run records). Its band is 61.6 um tall and
 a 27.6 um strip opens east of the partitions. Logic in that strip is up to
 150 um from the engine, and kept out of it, the band did not route: every
 east-west route of the top runs in the band, since the top has only M7, north
-to south, over the partitions. The outline therefore stays at 1.50 to 1.
+to south, over the partitions. A fourth attempt with each lane's SRAMs in its
+own column measured the limits (section Derivative at 1.7 to 1). The outline
+therefore stays at 1.50 to 1.
 
 The band height is sensitive to the average cell area. Each 0.01 um2 a cell
 adds about 1.9 um of band, and the architecture's band of about 56 um

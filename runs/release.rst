@@ -78,6 +78,14 @@ The bench's runs took 51 s in the partition's run and 63 s in the top's,
 against the 40 s of the design description (``signoff/pending``,
 ``bench_time``).
 
+A second ``make signoff`` with the release bars, on a clean clone of commit
+``e68e8dd`` (release 1.1 with records added) on a machine loaded with other
+work, was reported with the next job: ``SIGNOFF PASS`` at both levels and the
+project's checks passed, with the figures above (top setup +4.3 ps and hold
++11.1 ps, flat timing +0.9 ps). It took 3 hours 23 minutes at six jobs, and the
+bench's runs logged 108 s there. Its logs are not kept here, and it was not
+repeated.
+
 Release 1.0 (L9, T9, T10)
 -------------------------
 
