@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work. Each
 finding below was shown with a failing case, and the plan was changed to answer
 it. R1 to R12 are the findings on the first plan. S1 to S4 are cases raised
 later against the merge, alignment and training design, and reviewed the same
-way. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
+way. D1 to D7 are the findings on the plan's section Derivative at 1.7 to 1,
+from a review with only the requirements, the interface and the plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
 muharraq-rxeq*.
 
 Bench runs are named by their ``test=`` argument. The status column records
@@ -187,3 +188,87 @@ whether the covering test or run has passed, and it is updated from the runs.
      - passed; the ports cannot produce a stale record (*Interface of
        muharraq-rxeq*, section Training), so the discard is shown by the
        engine's own test
+   * - D1
+     - A tile that reads a record's four beats and then runs its 12 phases
+       takes at least 17 cycles a record, since the weight set's field comes
+       in the last beat. A bank then drains in 64 x 17 = 1,088 cycles or more,
+       against 1,084 to fill one, and records are dropped every bank period.
+     - high
+     - The tile reads the next record during the current one's phases, into
+       a second record register of 256 bits, so that a record takes 16 cycles
+       in steady state and the hand-over keeps its 60 cycles. The register is
+       priced in the estimates.
+     - the testbench's status checks (``DROPPED_N`` stays 0) in every run at
+       full capture rate, on the tiles' RTL
+     - open, tiles not built
+   * - D2
+     - The plan said the trained sets are bit for bit the release's. A tile
+       commits a new set some cycles later than the shared engine, the lane
+       switches later, and a record captured in between carries the old set
+       and other errors, so the next group's sums and the sets drift apart.
+     - medium
+     - Claim withdrawn. The sets follow the same rule from the records that
+       reach each group, and the testbench predicts them from record runs at
+       every start its switch window allows, so it does not depend on the
+       commit's cycle.
+     - the testbench's ``train`` runs on the tiles' RTL
+     - open, tiles not built
+   * - D3
+     - The plan's 250 nets across a lane group do not follow from its own
+       table: without the engine and its links 339 of O4a's 964 remain at
+       x = 140 um, and a tile adds its stream to the weight copy, its controls
+       and its status (about 50). Where a lane's macros stand between its
+       capture channel and its logic, its record stream and ``cap_*`` still
+       cross its own group.
+     - medium
+     - The plan now gives about 390 nets, a lane's own streams kept off its
+       group by placing the tile's engine on the side of its logic, and 650
+       as the bar to meet, measured at every line through each group.
+     - ``scripts/crossings.py`` on the tiles' placement, every line through
+       a group
+     - open, tiles not built
+   * - D4
+     - The tiles' area was priced at 0.15 um2 a cell, while the released top
+       measures 0.184 um2 (12,899 um2 for 70,214 cells), so 9,800 cells take
+       about 1,800 um2, not 1,400. The second record registers add more.
+     - medium
+     - Repriced at 0.184 um2 a cell with the record registers: about 11,100
+       cells and 2,050 um2. The four weight updates are the release's, one a
+       lane already, and cost nothing new.
+     - synthesis of the tiles' RTL
+     - open, tiles not built
+   * - D5
+     - The plan sized the derivative's band for the floorplan check's upper
+       bound of 72%, but the top's target is 66% (the project's utilization
+       check holds it within a point). From O4a's 80.5% the band must shed
+       about 3,470 um2 before the tiles and 5,500 um2 with them, more than 40%
+       of its cells.
+     - medium
+     - The plan now sizes for 66% and states that the tiles alone cannot
+       reach it. The band must lose about 5,500 um2 of cells or take them into
+       the strip, which the data flow has to justify.
+     - the utilization check (``scripts/physical.py utilization``) on the
+       derivative's placement
+     - open, not met
+   * - D6
+     - The interface lets a weight write come with its commit, the write
+       belonging to the set. The ring master's copy took the set before that
+       write shifted in, so every ``WEIGHT_N_k`` would read one parameter off.
+     - low
+     - The copy takes the set with a write of the commit's own cycle
+       included. The update does not send both in one cycle today.
+     - ``tests/weight_copy/run.sh``: a quarter of the sets commit with their
+       last write, and a copy without the fix must fail
+     - passed
+   * - D7
+     - The weight copy has no reset. After ``crst_n`` alone it shows the old
+       trained set, and after power-up an undefined one, until the default set
+       is committed about 56 cycles later, and a handshake round can sample it
+       then. ``WEIGHT_N_k`` is 0 after reset in the register table. The
+       release's copy in the engine behaves the same way.
+     - low
+     - None yet. A valid bit a lane, cleared by the core reset and set at the
+       first commit, would hold the status at 0 until then.
+     - a ring read of ``WEIGHT_N_k`` in the first round after ``crst_n``
+       alone; not written
+     - open, listed

@@ -503,10 +503,12 @@ derivative the ring master rebuilds each lane's current set from the weight
 stream that loads the lane (``wt_valid``, ``wt_data`` and ``wt_commit``, 10
 bits a lane), in a ``rxeq_weight_copy`` for each lane, and it sits in the east
 strip beside the ring ports and ``u_lane3``'s ring pins. The update sends a
-set in parameter order and commits it in a later cycle, so the copy shifts the
-writes in and takes the set at the commit, as the engine's copy does. The copy
-costs 960 registers. A status read returns a set at most one handshake round
-old, as before.
+set in parameter order, so the copy shifts the writes in and takes the set at
+the commit, with a write of the commit's own cycle included, as the interface
+allows both in one cycle. The copy costs 960 registers. A status read returns a
+set at most one handshake round old, as before. Like the engine's copy in the
+release, it has no reset, so until the default set is committed after
+``crst_n`` a round can sample an old or undefined set (review finding D7).
 
 This removes about 440 nets from the east half of the band. Run O4b measured
 it: the demand at the lane groups stayed at about 960 nets, and the overflow
@@ -524,20 +526,28 @@ lane's weight sets with the stale check. The alignment control, the merge
 control and the ring master stay shared.
 
 A tile's engine runs at a quarter of the shared engine's rate. It takes a
-record in 16 cycles: four reads of the bank and 12 phases of two window
-positions. The shared engine takes a record in 4 phases of six positions and
-serves the four lanes in turn. Each lane still gets one record every 16 cycles, so a
-bank drains in 64 x 16 = 1,024 cycles and the hand-over keeps its 60 cycles.
-The group of 16 fresh records, the burst, the fold after ``UPD_GROUPS`` groups,
-the accumulate loop of 6 cycles with its bypass, the 20 symbols a valid cycle
-and the latency bound do not change. The gradient sums are integer sums over
-the same records, so every weight set is bit for bit that of the release. Only
-the cycle of a commit moves, which the interface leaves open. The interface's
-Training section will say that each lane's engine processes one of the lane's
-records every 16 cycles, and its bound on unread records of an old set will be
-worked out again for the tile's pipeline.
+record in 12 phases of two window positions, where the shared engine takes 4
+phases of six positions and serves the four lanes in turn. The weight set's
+number comes in a record's last beat, so the tile reads the next record's four
+beats into a second record register of 256 bits while the current record runs
+its phases. A record then takes 16 cycles in steady state, a bank drains in
+64 x 16 = 1,024 cycles and the hand-over keeps its 60 cycles. Without the
+second register a record would take at least 17 cycles and a bank 1,088,
+longer than the 1,084 that a lane takes to fill the other bank. The group of 16
+fresh records, the burst, the fold after ``UPD_GROUPS`` groups, the accumulate
+loop of 6 cycles with its bypass, the 20 symbols a valid cycle and the latency
+bound do not change.
 
-.. list-table:: Estimates (cells at synthesis; units synthesized alone, no timing)
+A tile commits a new set some cycles later than the shared engine, so the lane
+switches later and the records of the next groups differ. The sets follow the
+same rule from the records that reach each group, but they are not those of the
+release. The testbench predicts each set from record runs at every start that
+its switch window allows, so it does not depend on the commit's cycle. The
+interface's Training section will say that each lane's engine processes one of
+the lane's records every 16 cycles, and its bound on unread records of an old
+set will be worked out again for the tile's pipeline.
+
+.. list-table:: Estimates (cells at synthesis; release units synthesized alone, no timing)
    :header-rows: 1
 
    * - unit
@@ -552,24 +562,33 @@ worked out again for the tile's pipeline.
    * - group sums and bursts
      - 7,200 (one adder)
      - 4 x 2,200 (an adder each)
+   * - second record registers
+     -
+     - 4 x 330
    * - training path in all
      - 32,600
-     - 42,400
+     - 43,700
    * - top
      - 70,214
-     - about 80,000
+     - about 81,300
 
-Across a lane group only merge, alignment, status, control, resets and scan
-remain, about 250 nets, a quarter of today's. The tiles cost about 9,800 cells
-and 1,400 um2, and that is their weak point, because the derivative's band is
-already too full. The floorplan check counts the band's cells and SRAMs over
-the band, and O4a placed the release's cells at 80.5% of the 61.56 um band
-(window 60% to 72%), with the ring master's 886 um2 in the strip. For 72% the
-band must shed about 2,000 um2 of cells, 16% of what it holds, before the
-tiles add theirs. A derivative therefore needs both the tiles and about
-3,400 um2 less cell area in the band, by smaller units or by logic that the
-data flow lets into the strip. The release's band, 75.6 um tall, holds the
-same cells at 66.6%.
+At O4a's line through lane 1's group 339 of the 964 nets are not the engine's
+or its links, and a tile adds about 50 for its stream to the weight copy, its
+controls and its status, so about 390 remain, 40% of today's. That holds only
+where a lane's own record stream and ``cap_*`` do not cross its own SRAMs, so
+the tile's engine stands on the side of the lane's logic. The bar is 650 nets
+at every line through a group, measured on the tiles' placement.
+
+The tiles cost about 11,100 cells, 2,050 um2 at the released top's 0.184 um2 a
+cell, and area is the derivative's real limit. O4a placed the release's cells
+at 80.5% of the 61.56 um band, counted as the floorplan check does (the band's
+cells and SRAMs over the band), with the ring master's 886 um2 in the strip.
+The release's band alone holds the same cells at 70.2% (the same check on T8), and the top's target
+is 66%. For 66% the band must shed about 3,470 um2 of cells before the tiles
+and about 5,500 um2 with them, more than 40% of what it holds. The tiles do not
+reach that by themselves. A derivative needs them together with that much less
+cell area in the band, by smaller units or by logic that the data flow lets
+into the strip.
 
 We did not take one engine on a pipelined lane bus. A bus carries one read
 stream where two lanes' streams meet at the engine's flanks, but across lane

@@ -29,8 +29,8 @@ module rxeq_weight_copy #(
   end
 
   // NEXT AND COMMITTED SETS
-  // The update sends parameters 0 to NPARAM-1 in order and commits in a later
-  // cycle, so the new set shifts in from the top and parameter 0 ends at the bottom.
+  // The update sends parameters 0 to NPARAM-1 in order, so the new set shifts in
+  // from the top and parameter 0 ends at the bottom.
   logic [NPARAM*8-1:0] next_weights;
   logic                next_clk;
   logic                commit_clk;
@@ -53,8 +53,13 @@ module rxeq_weight_copy #(
     next_weights <= {stream_data, next_weights[NPARAM*8-1:8]};
   end
 
+  // A write in the commit's own cycle belongs to the committed set.
+  logic [NPARAM*8-1:0] committed;
+
+  assign committed = stream_valid ? {stream_data, next_weights[NPARAM*8-1:8]} : next_weights;
+
   always_ff @(posedge commit_clk) begin
-    weights <= next_weights;
+    weights <= committed;
   end
 
 endmodule

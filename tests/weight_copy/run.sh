@@ -58,7 +58,7 @@ done
 # PLANTED FAULTS
 # Each copy changes one line and must fail on a wrong weight, not on a
 # build error. The first opens the commit's clock gate on every write. The
-# second commits the set as it stood one write earlier.
+# second leaves out a write that comes with the commit.
 plant() {
     local name=$1 pattern=$2 replacement=$3
     local copy=$build/rxeq_weight_copy.$name.sv
@@ -78,7 +78,7 @@ plant() {
 }
 
 plant commit_on_write '^    \.en      (stream_commit),$' '    .en      (stream_valid),'
-plant set_one_write_early '^    weights <= next_weights;$' "    weights <= {next_weights[NPARAM*8-9:0], 8'd0};"
+plant write_with_commit_lost '^    weights <= committed;$' '    weights <= next_weights;'
 
 if [ $failed -ne 0 ]; then
     echo "weight copy: FAILED"

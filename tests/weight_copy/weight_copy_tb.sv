@@ -103,6 +103,7 @@ module weight_copy_tb #(
   int         gap_zero = 0;
   int         gap_longest = 0;
   int         commit_next = 0;
+  int         commit_with_write = 0;
   int         back_to_back = 0;
   int         resets_mid_set = 0;
 
@@ -138,7 +139,7 @@ module weight_copy_tb #(
 
       if (wt_commit === 1'b1) begin
         set_t set;
-        if (wt_valid === 1'b1 || written.size() != NPARAM) begin
+        if (written.size() != NPARAM) begin
           $fatal(1, "weight copy: the bench committed after %0d writes (cycle %0d)", written.size(), cycle);
         end
         for (int p = 0; p < NPARAM; p++) begin
@@ -146,6 +147,9 @@ module weight_copy_tb #(
         end
         if (cycle == last_write + 1) begin
           commit_next++;
+        end
+        if (wt_valid === 1'b1) begin
+          commit_with_write++;
         end
         written.delete();
         pending_set.push_back(set);
@@ -212,9 +216,16 @@ module weight_copy_tb #(
         idle($urandom_range(0, 3));
       end
 
-      send_writes(NPARAM, gap);
-      idle($urandom_range(0, GAP_MAX));
-      drive(1'b0, 1'b1);
+      // A quarter of the sets commit in the cycle of their last write.
+      if ($urandom_range(0, 3) == 0) begin
+        send_writes(NPARAM - 1, gap);
+        idle($urandom_range(0, gap));
+        drive(1'b1, 1'b1);
+      end else begin
+        send_writes(NPARAM, gap);
+        idle($urandom_range(0, GAP_MAX));
+        drive(1'b0, 1'b1);
+      end
       if ($urandom_range(0, 2) != 0) begin
         idle($urandom_range(1, GAP_MAX));
       end
@@ -228,15 +239,16 @@ module weight_copy_tb #(
     if (latencies > 0 && (latency_min != LATENCY || latency_max != LATENCY)) begin
       report($sformatf("latency %0d to %0d cycles, expected %0d", latency_min, latency_max, LATENCY));
     end
-    if (resets_mid_set != RESETS || back_to_back < 10 || commit_next < 10 || gap_zero < 10 || gap_longest < 10) begin
-      report($sformatf("too few cases: %0d resets mid-set, %0d back to back, %0d commits next cycle, %0d and %0d gaps of 0 and %0d",
-                       resets_mid_set, back_to_back, commit_next, gap_zero, gap_longest, GAP_MAX));
+    if (resets_mid_set != RESETS || back_to_back < 10 || commit_next < 10 || commit_with_write < 10 || gap_zero < 10
+        || gap_longest < 10) begin
+      report($sformatf("too few cases: %0d resets mid-set, %0d back to back, %0d commits next cycle, %0d with a write, %0d and %0d gaps of 0 and %0d",
+                       resets_mid_set, back_to_back, commit_next, commit_with_write, gap_zero, gap_longest, GAP_MAX));
     end
 
     $display("weight copy: NPARAM %0d seed %0d, %0d sets committed, %0d resets mid-set, %0d cycles checked",
              NPARAM, seed, commits, resets_mid_set, checks);
-    $display("weight copy: %0d sets back to back, %0d commits in the cycle after the last write", back_to_back,
-             commit_next);
+    $display("weight copy: %0d sets back to back, %0d commits in the cycle after the last write, %0d with it",
+             back_to_back, commit_next, commit_with_write);
     if (latencies > 0) begin
       $display("weight copy: latency %0d to %0d cycles over %0d new sets", latency_min, latency_max, latencies);
     end
