@@ -266,11 +266,12 @@ measured:
 - The horizontal supply at a lane's SRAM group falls to 69% on the 1.69:1 band
   while the demand there, about 960 nets, is that of the release. Most of it is
   the engine's own wiring and its links to the lanes.
-- The band holds the release's cells at 80.5%, against 66.6% on the 1.50:1
-  band and a window of 60% to 72%. At 72% it could hold about 2,000 um2 less.
+- The band holds the release's cells at 80.5%, against 70.2% on the 1.50:1
+  band by the same count, the top's target of 66% and the check's window of
+  60% to 72%. At 66% it would hold about 3,470 um2 less.
 
-What would serve is written into the plan (*Derivative at 1.7 to 1*): an
-engine of its own in each lane's column, which takes the engine's wiring and
-its links out of the lane groups, together with about 3,400 um2 less cell area
-in the band, because the tiles add about 1,400 um2. Neither was built in this
-attempt. The die aspect stays listed in ``signoff/pending`` at 1.50:1.
+What would serve is written into the plan (*Derivative at 1.7 to 1*), as
+reviewed: an engine of its own in each lane's column, which takes the engine's
+wiring and its links out of the lane groups, together with about 5,500 um2
+less cell area in the band, because the tiles add about 2,050 um2. Neither was
+built in this attempt. The die aspect stays listed in ``signoff/pending`` at 1.50:1.
