@@ -19,10 +19,10 @@
     "rtl/rxeq_wregs.sv",
     "rtl/rxeq_align.sv",
     "rtl/rxeq_align_detect.sv",
-    "rtl/rxeq_bp.sv",
-    "rtl/rxeq_bp_fetch.sv",
-    "rtl/rxeq_bp_group.sv",
-    "rtl/rxeq_bp_pair.sv",
+    "rtl/derivative/rxeq_bp.sv",
+    "rtl/derivative/rxeq_bp_fetch.sv",
+    "rtl/derivative/rxeq_bp_group.sv",
+    "rtl/derivative/rxeq_bp_triple.sv",
     "rtl/rxeq_bp_slot.sv",
     "rtl/rxeq_capwr.sv",
     "rtl/rxeq_marker_match.sv",
@@ -33,7 +33,7 @@
     "rtl/rxeq_sram_cap.sv",
     "rtl/rxeq_sram_wt.sv",
     "rtl/derivative/rxeq_top.sv",
-    "rtl/rxeq_train.sv",
+    "rtl/derivative/rxeq_train.sv",
     "rtl/rxeq_wbank.sv",
     "rtl/rxeq_wupd.sv"
   ],

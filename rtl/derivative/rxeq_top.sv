@@ -312,10 +312,7 @@ module rxeq_top #(
     .wt_set       (wt_set),
     .stale_count  (stale_count),
     .cur_set      (cur_set),
-    .update_count (update_count),
-    // verilator lint_off PINCONNECTEMPTY
-    .cur_weights  ()                    // the ring master keeps its own copy
-    // verilator lint_on PINCONNECTEMPTY
+    .update_count (update_count)
   );
 
   // ALIGNMENT AND MERGE
