@@ -35,7 +35,7 @@ set row_halo 2.0
 # x = 16.2 um. The weight banks stand under them where they can.
 set feed_pitch 43.2
 set feed_offset 16.2
-set floorplan_scripts {flow/rxeq_top/floorplan.tcl}
+set floorplan_scripts {flow/rxeq_top_derivative/floorplan.tcl}
 
 # PINS
 set pin_script flow/rxeq_top_derivative/pins.py

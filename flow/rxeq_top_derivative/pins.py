@@ -86,7 +86,7 @@ def main():
     # NORTH: CORE CLOCK AND DECISIONS
     # cclk enters at the centre with its reset and dec_valid beside it. Each lane's
     # 40 decision bits leave above its own partition, between its weight bank and
-    # the die's centre, where the lane's merge FIFO sits.
+    # the partition's far edge, over the lane's logic where its merge FIFO sits.
     centre = die_width / 2
     for name, offset in (("crst_n", -1), ("cclk", 0), ("dec_valid", 1)):
         lines.append(command(name, vertical, centre + offset * DEC_SPACING, die_height, EDGE_PIN))
@@ -94,10 +94,10 @@ def main():
         n = lane_of(weight["name"])
         x1, _y1, x2, _y2 = box(weight)
         lane_x1, _, lane_x2, _ = box(lanes[n])
-        if n < 2:
-            start, end = x2 + 4.0, min(lane_x2, centre - 2 * DEC_SPACING)
+        if weight["orient"] in ("FN", "MY"):
+            start, end = x2 + 4.0, lane_x2
         else:
-            start, end = max(lane_x1, centre + 2 * DEC_SPACING), x1 - 4.0
+            start, end = lane_x1, x1 - 4.0
         spacing = min(DEC_SPACING, int((end - start) / 39 / TRACK) * TRACK)
         if spacing < 4 * TRACK:
             sys.exit(f"pins: lane {n} has {end - start:.1f} um for its decision pins")
