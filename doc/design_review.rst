@@ -6,7 +6,8 @@ finding below was shown with a failing case, and the plan was changed to answer
 it. R1 to R12 are the findings on the first plan. S1 to S4 are cases raised
 later against the merge, alignment and training design, and reviewed the same
 way. D1 to D7 are the findings on the plan's section Derivative at 1.7 to 1,
-from a review with only the requirements, the interface and the plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
+and D8 to D12 those on its paired engines, each from a review with only the
+requirements, the interface and the plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
 muharraq-rxeq*.
 
 Bench runs are named by their ``test=`` argument. The status column records
@@ -272,3 +273,60 @@ whether the covering test or run has passed, and it is updated from the runs.
      - a ring read of ``WEIGHT_N_k`` in the first round after ``crst_n``
        alone; not written
      - open, listed
+   * - D8
+     - The paired engines add about 1,100 cells to O4b's, so the band holds
+       about 81.3% of its core against the top's 66%. Moving lane 3's writer
+       and banks to the strip would still leave 74.2%.
+     - high
+     - The plan states the band's density and the area still to shed, and
+       run O5 is judged on the utilization check as well as on routing.
+     - ``scripts/check_floorplan.py`` and ``scripts/physical.py utilization``
+       on the derivative's placement
+     - not met: O5b's band at 82.2% (82.5% by the utilization check), and its
+       repair after global routing found no room
+   * - D9
+     - The capture writer sits in its group's channel, behind the inner bank
+       and the weight bank from the engine's side, so each lane's read stream
+       (89 nets) crosses part of its own group, lane 2's ``cap_*`` cross its
+       inner bank, and the controls and status of lanes 0 and 1 now run east
+       across both middle groups. Lines through lane 1's and lane 2's groups
+       carry about 540 and 630 nets, not 340.
+     - medium
+     - Claim withdrawn. The plan gives the count as measured on the pairs'
+       placement, and each lane's ``dec_data`` pins stand above the lane's
+       logic, not above its SRAMs.
+     - ``scripts/crossings.py`` on O5's placement
+     - measured (O5): 916 nets at x = 140 um, 566 at 187.5 um, 1,140 at
+       325 um
+   * - D10
+     - The rows between lane 0's and lane 1's groups (at most 72 um wide,
+       about 4,400 um2) cannot hold engine A (about 3,100 um2) and the two
+       lanes' logic that faces it at 66%, so part of the engine stands under
+       a group and its wiring crosses that group.
+     - medium
+     - The plan no longer says that an engine's wiring stays between its
+       groups. O5 measures where the engines spill.
+     - ``scripts/crossings.py`` on O5's placement (engine nets by line)
+     - measured (O5): engine B spreads over lane 3's group, 328 of its nets
+       at x = 325 um
+   * - D11
+     - The fallback of lane 3's writer and banks in the strip does not fit as
+       written: two banks facing across the channel need 50.7 um, the strip
+       has 26.6 um inside the core, and a stack of the two leaves 9.9 um
+       beside them and covers the ring master's place.
+     - medium
+     - Fallback withdrawn from the plan.
+     - none
+     - closed
+   * - D12
+     - The slot map of the three-position phases was not stated. Positions
+       m = 21 and 22 would read the set and sequence fields as samples and
+       errors if the window were read from the record's words.
+     - low
+     - No fault in the RTL: the window and error lines are registers of their
+       own, loaded from the record and shifted with zeros behind them, so
+       positions past the record see zeros, as in the shared engine. The plan
+       now states the map (position m = 3c + k - 1 in phase c, slot k).
+     - ``tests/stale_pair/run.sh``: every accumulate of six groups equals the
+       reference gradient sums exactly, with random windows and errors
+     - passed

@@ -518,8 +518,8 @@ band.
 Training tiles
 ~~~~~~~~~~~~~~
 
-The next step moves each lane's training path into its own column, so that
-records, weight sets and accumulates never leave it. A tile holds the lane's
+The first step considered moves each lane's training path into its own
+column, so that records, weight sets and accumulates never leave it. A tile holds the lane's
 capture writer and banks, a record reader, an engine of its own, the lane's
 group sums and bursts, the weight bank controller, the weight update and the
 lane's weight sets with the stale check. The alignment control, the merge
@@ -589,6 +589,78 @@ and about 5,500 um2 with them, more than 40% of what it holds. The tiles do not
 reach that by themselves. A derivative needs them together with that much less
 cell area in the band, by smaller units or by logic that the data flow lets
 into the strip.
+
+Paired engines
+~~~~~~~~~~~~~~
+
+The tiles take the engine out of the lane groups at the price of a third more
+datapath, which the band has no room for. Two engines, one for lanes 0 and 1
+and one for lanes 2 and 3, do the same at the datapath's present size, and
+they are the next step.
+
+Each engine runs at half the shared engine's rate. It takes a record in 8
+phases of three window positions (the shared engine: 4 phases of six) and
+serves its two lanes in turn, one record every 8 cycles. Each lane gets one
+record every 16 cycles, as before, so a bank drains in 1,024 cycles and the
+engine's load is 94.4%, that of the shared engine over four lanes. A record's
+four beats are read in the first four cycles of its 8-cycle slot, while the
+record before it runs its phases, and the first three beats wait in the beat
+registers as they do today, so no second record register is needed. The
+three positions of a phase feed three position slots and one gradient unit for
+three neighbouring positions, which replaces the shared engine's pairs. Slot k
+of phase c takes layer-1 position m = 3c + k - 1. The window and error lines
+are registers of their own, which move by three positions a phase with zeros
+behind them, so positions past the record see zeros, as in the shared engine. The
+group sums, bursts, folds, the accumulate loop and the weight sets are those of
+the shared engine for two lanes each.
+
+The lanes' SRAM groups are placed by pairs. Lane 0's stands at the west end of
+the band and lane 1's on the east side of its column, with their engine
+between them, and lanes 2 and 3 the same way. Each lane's ``dec_data`` pins
+stand above the lane's logic. Lines through the middle groups then carry
+no link between the other pair's engine and its lanes. They still carry each
+lane's own read stream, which runs from the writer in the group's channel past
+the inner bank, the controls and status on their way to the ring master, and
+whatever part of an engine does not fit between its groups (D9, D10). Run O5
+measures them.
+
+.. list-table:: Estimates (cells at synthesis)
+   :header-rows: 1
+
+   * - unit
+     - release
+     - two engines
+   * - engine datapath
+     - 19,800 (6 positions)
+     - 2 x 9,900 (3 positions each)
+   * - record reader, weight sets and stale check
+     - 5,600
+     - 2 x 3,000
+   * - group sums and bursts
+     - 7,200 (one adder)
+     - 2 x 3,950 (an adder each)
+   * - training path in all
+     - 32,600
+     - 33,700
+   * - top, with the status copy of O4b
+     - 73,376 (O4b)
+     - about 74,500
+
+The band stays about as full as O4a's, about 81% against the top's 66%
+(D8). The pairs answer the routing demand, not the area. Run O5 measured both
+(*Band demand at 1.7:1*). Its global route starts at 43,806 tracks of overflow
+against O4a's 107,692 and ends at 324, and the middle of the band carries 373
+nets against 1,116. The band holds the top at 82.2%, however, and the repair
+after global routing finds no room for the buffers that setup and hold need
+(6,386 setup and 3,228 hold endpoints, cells at 90.2% of what can be
+legalized). At the release's band density of 70.2% a 1.7:1 die would be about
+414 x 243.5 um (100,800 um2), above the goal of 94,500 um2, so within the goal
+the band must hold about 2,900 um2 less cell area, a fifth of its cells. We
+found no unit of that size that the function lets go. The interface's Training section will say that each engine takes
+full banks from its two lanes in turn and processes one record every 8 cycles,
+and its bound on unread records of an old set will be worked out again for
+the engine's pipeline. As with the tiles, the sets are not bit for bit those
+of the release (D2).
 
 We did not take one engine on a pipelined lane bus. A bus carries one read
 stream where two lanes' streams meet at the engine's flanks, but across lane

@@ -4,10 +4,11 @@ Band demand at 1.7:1
 The released top (T8) is 374.976 x 249.480 um. Three floorplans of 397.440 x
 235.440 um (1.69:1, O1 to O3, *Top outline at 1.7:1*) did not route. This
 record measures what crosses the band east to west against the tracks that
-carry it, and two more attempts on that outline, O4a with the release's RTL on
-a floorplan of lane columns and O4b with the status bus removed at its source.
-Neither routes, and the causes are measured below. Release 1.1 stays the
-default build.
+carry it, and three more attempts on that outline: O4a with the release's RTL
+on a floorplan of lane columns, O4b with the status bus removed at its source,
+and O5 with two engines of two lanes each in place of the shared engine. O5
+brings the routing demand within reach, and the band's area then limits it.
+Release 1.1 stays the default build.
 
 Method
 ------
@@ -270,8 +271,114 @@ measured:
   band by the same count, the top's target of 66% and the check's window of
   60% to 72%. At 66% it would hold about 3,470 um2 less.
 
-What would serve is written into the plan (*Derivative at 1.7 to 1*), as
-reviewed: an engine of its own in each lane's column, which takes the engine's
-wiring and its links out of the lane groups, together with about 5,500 um2
-less cell area in the band, because the tiles add about 2,050 um2. Neither was
-built in this attempt. The die aspect stays listed in ``signoff/pending`` at 1.50:1.
+The plan (*Derivative at 1.7 to 1*) weighed an engine in each lane's column
+(about 2,050 um2 more) against two engines of two lanes each at the shared
+engine's size, and took the pairs, which O5 tried.
+
+Attempt O5
+----------
+
+O5 builds the paired engines (commit 3d0e90b): each engine serves its two
+lanes in turn, one record every 8 cycles in 8 phases of three window
+positions, and the status copy of O4b stays. The locked testbench passes all
+twelve runs on this RTL, with 32 weight updates in each train run, and
+``tests/stale_pair`` checks one engine's accumulates exactly against the
+reference gradients. The floorplan (commit a4271ac) places lanes 0 and 2's SRAM
+groups on the west side of their columns and lanes 1 and 3's on the east side,
+so that each pair faces its engine across the rows between the groups. O5a
+moved lane 3's group 19.44 um west under a chip M9 strap. O5b keeps it at the
+core's east edge, to give engine B the room between lane 2's group and lane
+3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells at synthesis
+     - placement WNS / TNS (ps)
+     - band utilization
+     - first global routes
+     - after the last iteration
+     - overflow by x
+   * - O5a
+     - 76,411
+     - -32.6 / -2,040
+     -
+     - 56,915 tracks
+     - 989 tracks after 42 iterations, stalled
+     - 846 of 962 horizontal at x 300 to 340 um, where engine B spread over
+       lane 3's group
+   * - O5b
+     - 76,411
+     - -43.3 / -1,909
+     - 82.2% (project's count 82.5%)
+     - 43,806 tracks
+     - 324 tracks after 8 iterations
+     - spread, at most 109 in a 20 um bin
+
+.. list-table:: Nets across each line, O5b placed
+   :header-rows: 1
+
+   * - bus
+     - L0
+     - L0/L1
+     - L1
+     - L1/L2
+     - L2
+     - L2/L3
+     - L3
+     - L3/S
+   * - the engines' own nets
+     - 174
+     - 517
+     - 214
+     - 165
+     - 212
+     - 473
+     - 326
+     - 25
+   * - total
+     - 475
+     - 769
+     - 934
+     - 373
+     - 636
+     - 827
+     - 818
+     - 992
+
+The middle of the band (L1/L2) now carries 373 nets against 1,116 in O4a. At
+lane 1's group (L1) the total stays at 934, because lane 1's own bank
+controller, update and merge FIFO now stand on both sides of its group (222
+and 164 nets), and the status of every lane runs east to the strip (247 nets
+at L3/S).
+
+After global routing O5b's repair found no room:
+
+.. code-block:: text
+
+   [INFO RSZ-9932] Room is short: cells fill 90.2 % of the core, and the limit is 90.5 % ...
+   [INFO RSZ-0094] Found 6386 endpoints with setup violations.
+   [INFO RSZ-0046] Found 3228 endpoints with hold violations.
+   0 |  0 |  0 |  0 | +0.0% | -260.696 | -46776.627 | u_merge.g_lane\[1\].u_fifo.g_entry\[14\].value\[8\]$_DFF_P_/D
+   [INFO RSZ-9481] The rows are packed where 88 fixes of hold want their cells ...
+
+The run was stopped there. Release 1.1's top, at the same stage, had 82
+endpoints with setup violations and 60 with hold violations.
+
+Cause after O5
+--------------
+
+The pairs answer the routing demand: global routing starts at 43,806 tracks
+of overflow against 107,692 for O4a and 21,738 for the release, and ends at
+324. The band's area is then the limit. The band holds the top's cells and
+SRAMs at 82.2% of its core (the release's band 70.2%), and the repair after
+global routing has no room for the buffers that setup and hold need. At the
+release's band density the derivative's band would need a core of about
+28,000 um2, and a 1.7:1 die that gives it is about 414 x 243.5 um, 100,800
+um2, against the goal of at most 94,500 um2. Within that goal the band must
+hold about 2,900 um2 less cell area, a fifth of its cells, and we found no
+unit of that size that the function lets go: the engines' multipliers, the
+merge FIFOs, the bank controllers and the SRAMs follow from the
+specification. The die aspect stays listed
+in ``signoff/pending`` at 1.50:1.

@@ -274,6 +274,28 @@ the record names sign-off). Hold is the worst over both corners.
      - 73,376
      - 80.7% over the band
      - :doc:`band_demand`
+   * - O5a
+     - ``rxeq_top``, 1.69:1
+     - global route, stopped
+     - -32.6 (placement)
+     - -2,040
+     - not run
+     - 989 tracks after 42 iterations
+     - not run
+     - 76,411
+     -
+     - :doc:`band_demand`
+   * - O5b
+     - ``rxeq_top``, 1.69:1
+     - global route, repair stopped
+     - -43.3 (placement)
+     - -1,909
+     - -260.7 (fast, before repair)
+     - 324 tracks after 8 iterations
+     - not run
+     - 76,411
+     - 82.2% over the band
+     - :doc:`band_demand`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
