@@ -23,6 +23,8 @@ UNIT_RULES = [
     (r"^u_train\.g_lane\\\[(\d)\\\]\.u_wbank\.", "wbank{0}"),
     (r"^u_train\.g_lane\\\[(\d)\\\]\.u_wupd\.", "wupd{0}"),
     (r"^u_train\.g_lane\\\[(\d)\\\]\.", "trainlane{0}"),
+    (r"^u_train\.g_engine\\\[\d\\\]\.u_bp\.u_fetch\.", "fetch"),
+    (r"^u_train\.g_engine\\\[\d\\\]\.u_bp\.", "engine"),
     (r"^u_train\.u_bp\.u_fetch\.", "fetch"),
     (r"^u_train\.u_bp\.", "engine"),
     (r"^u_train\.", "train"),
