@@ -415,8 +415,8 @@ SIGNOFF_FLAGS ?=
 # level's verdict; make fails at the end if any did.
 signoff: all
 	@rc=0; \
-	signoff run signoff/rxeq_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
-	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
+	signoff run signoff/rxeq_lane.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
+	signoff run signoff/$(top_VARIANT).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || rc=1; \
 	$(MAKE) checks || rc=1; \
 	exit $$rc
 
@@ -446,7 +446,7 @@ doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/9_final.png
 # The sign-off configuration's supply sources follow the top's M8 straps.
 .PHONY: top-feed
 top-feed: $(top_DIR)/4_pdn.def
-	$(PYTHON) flow/scripts/feed_points.py $< --settings $(top_SETTINGS) --toml signoff/rxeq_top.toml
+	$(PYTHON) flow/scripts/feed_points.py $< --settings $(top_SETTINGS) --toml signoff/$(top_VARIANT).toml
 
 .PHONY: pictures ci
 pictures: doc/images/rxeq_top.png doc/images/rxeq_lane.png

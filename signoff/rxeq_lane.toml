@@ -1,10 +1,14 @@
 include = "signoff/rxeq_lane.limits.toml"
 design = "designs/rxeq_lane.json"
 
+# make passes its build folder (build/derivative for the derivative's run)
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxeq_lane/1_synth.v"
-def = "build/rxeq_lane/final/rxeq_lane.def"
-gds = "build/rxeq_lane/final/rxeq_lane.gds"
+synth = "$build/rxeq_lane/1_synth.v"
+def = "$build/rxeq_lane/final/rxeq_lane.def"
+gds = "$build/rxeq_lane/final/rxeq_lane.gds"
 
 [[mode]]
 name = "func"
