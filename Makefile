@@ -266,7 +266,7 @@ check-scan: lane-handoff top-handoff
 	BUILD=$(BUILD) bash tests/scan/run.sh
 
 check-fourstate:
-	bash tests/fourstate/run.sh
+	BUILD=$(BUILD) DESIGN=designs/$(top_VARIANT).json bash tests/fourstate/run.sh
 
 check-survivors:
 	bash tests/survivors/run.sh
@@ -433,7 +433,13 @@ clean-top:
 FORCE:
 
 # README PICTURES
-# Reduced copies of the placed layouts, drawn by the flow's picture stage.
+# Reduced copies of the placed layouts, drawn by the flow's picture stage. With
+# DERIVATIVE=1 the derivative's top is drawn for its run record instead.
+ifeq ($(DERIVATIVE),1)
+doc/images/rxeq_top_derivative.png: $(BUILD)/rxeq_top/9_final.png
+	@mkdir -p doc/images
+	convert $< -resize 800x $@
+else
 doc/images/rxeq_top.png: $(BUILD)/rxeq_top/9_final.png
 	@mkdir -p doc/images
 	convert $< -resize 800x $@
@@ -441,6 +447,7 @@ doc/images/rxeq_top.png: $(BUILD)/rxeq_top/9_final.png
 doc/images/rxeq_lane.png: $(BUILD)/rxeq_lane/9_final.png
 	@mkdir -p doc/images
 	convert $< -resize 240x $@
+endif
 
 # STATIC-IR FEED POINTS
 # The sign-off configuration's supply sources follow the top's M8 straps.
@@ -449,7 +456,11 @@ top-feed: $(top_DIR)/4_pdn.def
 	$(PYTHON) flow/scripts/feed_points.py $< --settings $(top_SETTINGS) --toml signoff/$(top_VARIANT).toml
 
 .PHONY: pictures ci
+ifeq ($(DERIVATIVE),1)
+pictures: doc/images/rxeq_top_derivative.png
+else
 pictures: doc/images/rxeq_top.png doc/images/rxeq_lane.png
+endif
 
 # CHECKS
 # The landing checks: specification and model tests, the bench with its

@@ -282,8 +282,10 @@ whether the covering test or run has passed, and it is updated from the runs.
        run O5 is judged on the utilization check as well as on routing.
      - ``scripts/check_floorplan.py`` and ``scripts/physical.py utilization``
        on the derivative's placement
-     - not met: O5b's band at 82.2% (82.5% by the utilization check), and its
-       repair after global routing found no room
+     - not met at the goal's area: O5b's band at 82.2% (82.5% by the
+       utilization check), and its repair found no room. O6 on 101,001 um2
+       places the band at 69.8% and routes, and the utilization check gives
+       70.6% against 66% within a point
    * - D9
      - The capture writer sits in its group's channel, behind the inner bank
        and the weight bank from the engine's side, so each lane's read stream

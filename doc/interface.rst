@@ -524,7 +524,11 @@ otherwise records are dropped and counted. The engine frees a bank when it has
 read all 64 records.
 
 Engine. The engine takes full banks from the four lanes in turn, record by
-record, and processes one record every 4 cycles overall. A record whose weight
+record, and processes one record every 4 cycles overall. In the 1.7:1
+derivative two engines, one for lanes 0 and 1 and one for lanes 2 and 3, each
+take full banks from their two lanes in turn and process one record every 8
+cycles, so each lane still gets one record every 16 cycles. Everything below
+holds for both. A record whose weight
 set is neither the lane's current nor its previous set is discarded and counted
 as stale. The engine sums each parameter's gradient over a group of 16 of a
 lane's processed records and then issues the group as 15 (7H + 1) accumulates

@@ -656,7 +656,14 @@ after global routing finds no room for the buffers that setup and hold need
 legalized). At the release's band density of 70.2% a 1.7:1 die would be about
 414 x 243.5 um (100,800 um2), above the goal of 94,500 um2, so within the goal
 the band must hold about 2,900 um2 less cell area, a fifth of its cells. We
-found no unit of that size that the function lets go. The interface's Training section will say that each engine takes
+found no unit of that size that the function lets go. Run O6 built that die,
+414.72 x 243.54 um (101,001 um2), with a band of 69.66 um: it routes with no
+router violation, and its sign-off passes every check of layout, timing,
+grid, equivalence, coverage and the testbench (setup +5.62 ps, hold +9.98 ps,
+static drop 1.53%). It is the derivative that ``make DERIVATIVE=1`` builds.
+Its area is 6.9% over the goal, which was set from the 1.50:1 outline, and
+the testbench catches 24 of 30 mutants on its draw against the bar of 26. The
+interface's Training section will say that each engine takes
 full banks from its two lanes in turn and processes one record every 8 cycles,
 and its bound on unread records of an old set will be worked out again for
 the engine's pipeline. As with the tiles, the sets are not bit for bit those

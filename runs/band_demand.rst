@@ -380,5 +380,100 @@ um2, against the goal of at most 94,500 um2. Within that goal the band must
 hold about 2,900 um2 less cell area, a fifth of its cells, and we found no
 unit of that size that the function lets go: the engines' multipliers, the
 merge FIFOs, the bank controllers and the SRAMs follow from the
-specification. The die aspect stays listed
-in ``signoff/pending`` at 1.50:1.
+specification.
+
+Attempt O6: the area that 1.7:1 needs
+-------------------------------------
+
+O6 (commit aaf82f6) is O5b on a die of 414.72 x 243.54 um (1.70:1, 101,001
+um2): the band is 69.66 um and the strip east of ``u_lane3`` 39.7 um wide.
+It is what ``make DERIVATIVE=1`` now builds, in ``build/derivative``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - O6
+   * - cells at synthesis
+     - 76,411
+   * - placement WNS / TNS (ps)
+     - -45.9 / -2,172
+   * - band utilization (floorplan check)
+     - 69.8%
+   * - top utilization (utilization check, band and south strip)
+     - 70.6% against 66% within a point, missed
+   * - global routing
+     - 9,682 tracks of first overflow, 8 after 7 iterations, then none
+   * - detailed routing
+     - 0 router violations, 0 wiring faults
+   * - the flow's timing on extracted wires
+     - setup +0.48 ps, hold +10.22 ps, TNS 0
+   * - floorplan check
+     - 20 passed, 2 failed: the east strip (44.93 um from ``u_lane3`` to the
+       die edge, against the 10 um of a side strip) and lane 3's capture bank,
+       which stands over the strip rather than over a partition
+
+.. image:: ../doc/images/rxeq_top_derivative.png
+   :width: 600
+
+Against the release the die is 8% larger (101,001 against 93,549 um2) and the
+derivative's top synthesizes to 76,411 cells against 70,214: the status copy
+of O4b and the second engine's group adder and reader. Two builds of O6 from
+the committed files gave the same DEF (MD5 ``afe7af45...``), and the
+partition's GDS is byte for byte the release's.
+
+Sign-off of O6
+--------------
+
+``signoff run signoff/rxeq_top_derivative.toml -D build=build/derivative -j
+6`` on O6's build (commit aaf82f6, nothing else running) took 78 minutes:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  coverage     3 of 3 items passed     lines 99.531 %, branches 98.301 %
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        42 of 42 items passed   setup +5.62 ps, hold +9.98 ps
+   PASS  rtl          7 of 7 items passed     527 of 64432 compare points on 20000 random cycles
+   PASS  ir           2 of 2 items passed     VDD 1.5339 %, VSS 1.4644 % (at most 2)
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed     210 of 1050 windows
+   FAIL  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   FAIL  levels       0 of 1 items passed
+           fail rxeq_lane: no run of its own has judged this GDS
+   FAIL  goals        3 of 4 items passed
+           fail die_area_um2: 1.01e+05 (at most 94500)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for rxeq_top_derivative
+   SIGNOFF FAIL rxeq_top_derivative (not signed off): 26 passed; failed: mutants, levels, goals, record
+
+Every check of the layout, the timing, the grid and the function passed:
+setup +5.62 ps and hold +9.98 ps over both modes at both corners (the release
++4.3 and +11.1 ps), static drop 1.53% on VDD and 1.46% on VSS, the locked
+testbench in all twelve runs on the RTL and the netlists, equivalence, and
+the control draw of mutants (18 of 20). What failed:
+
+- ``mutants``, all modules: 24 of 30 caught on the derivative's draw, against
+  26 of 30 on the release's. Two survivors are the release's (the lane token
+  reset and the core reset synchronizer's ``test_mode``). The new ones are bit
+  9 of lane 2's dropped-record status (512 dropped records, more than any
+  bench run drops), the weight copy of lane 0 with its commit inverted (the
+  copy then follows the stream and differs only during the 15 cycles of a
+  set's stream, which a status round rarely samples), a lane register
+  snapshot loaded every cycle, and engine 0's reset of ``acc_fold`` held off.
+  The locked testbench cannot be changed, and ``tests/weight_copy`` catches the
+  weight-copy mutant, but only the main bench counts here.
+- ``levels``: the partition had no run of its own on this build's GDS, which
+  is byte for byte the release's. A run of ``signoff/rxeq_lane.toml`` on the
+  derivative's build followed (below).
+- ``goals``: the die area, listed in ``signoff/pending`` after the run had
+  started.
+- ``record``: no row for the derivative in ``runs/signoff.csv``, which a run
+  with ``--record`` writes.
+
+The die aspect stays listed in ``signoff/pending`` at 1.50:1 for the
+release. The derivative's die area and its mutant figure are listed there
+too.

@@ -296,6 +296,18 @@ the record names sign-off). Hold is the worst over both corners.
      - 76,411
      - 82.2% over the band
      - :doc:`band_demand`
+   * - O6
+     - ``rxeq_top``, 1.70:1
+     - routed, full sign-off, ``SIGNOFF FAIL`` (mutants, levels, goals,
+       record)
+     - +5.6 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 76,411
+     - 69.8% over the band
+     - :doc:`band_demand`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the

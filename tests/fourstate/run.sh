@@ -3,13 +3,15 @@ set -u
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}/fsim/fourstate
+design=${DESIGN:-designs/rxeq_top.json}
 mkdir -p "$build"
 
 # FILE LISTS
-# The top's sources as its design description lists them, the SRAM and clock
-# gate models, and the bench.
-design_files=$(python3 -c 'import json; print("\n".join(json.load(open("designs/rxeq_top.json"))["files"]))') \
-    || { echo "fourstate: cannot read designs/rxeq_top.json"; exit 1; }
+# The top's sources as its design description lists them (DESIGN names another
+# description, such as the derivative's), the SRAM and clock gate models, and
+# the bench.
+design_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || { echo "fourstate: cannot read $design"; exit 1; }
 models="tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv"
 bench=tests/fourstate/fourstate_tb.sv
 
