@@ -467,13 +467,41 @@ the control draw of mutants (18 of 20). What failed:
   The locked testbench cannot be changed, and ``tests/weight_copy`` catches the
   weight-copy mutant, but only the main bench counts here.
 - ``levels``: the partition had no run of its own on this build's GDS, which
-  is byte for byte the release's. A run of ``signoff/rxeq_lane.toml`` on the
-  derivative's build followed (below).
+  is byte for byte the release's. A run of ``signoff/rxeq_lane.toml -D
+  build=build/derivative`` followed (run L11, 28 minutes): ``SIGNOFF PASS
+  rxeq_lane: 28 passed``, with the release's figures.
 - ``goals``: the die area, listed in ``signoff/pending`` after the run had
   started.
 - ``record``: no row for the derivative in ``runs/signoff.csv``, which a run
   with ``--record`` writes.
 
-The die aspect stays listed in ``signoff/pending`` at 1.50:1 for the
-release. The derivative's die area and its mutant figure are listed there
-too.
+The project's own checks on O6's build (``make DERIVATIVE=1 check-flat
+check-scan`` and ``scripts/physical.py``) all passed but utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - O6
+   * - flat timing, func slow
+     - setup +0.5 ps, hold +22.8 ps
+   * - flat timing, func fast
+     - setup +216.2 ps, hold +10.2 ps
+   * - flat timing, shift slow and fast
+     - setup +294.5 and +386.5 ps, hold +22.8 and +10.2 ps
+   * - ``cclk`` insertion / skew over every leaf
+     - 454 / 37 ps (slow), 259 / 38 ps (fast)
+   * - Gray buses
+     - 124.1 ps, spread 27.7 ps (slow); 56.7 ps, spread 10.4 ps (fast)
+   * - scan shift
+     - 9 of 9 chains pass
+   * - SLVT share, channels, layers, chains
+     - 18.3%, pass, pass, pass
+   * - utilization at placement
+     - 70.6% against 66% within a point, missed
+   * - floorplan check
+     - the east strip and lane 3's capture bank over it, as above
+
+Flat setup is +0.5 ps at the slow corner, where the release has +0.9 ps. The
+die aspect stays listed in ``signoff/pending`` at 1.50:1 for the release. The
+derivative's die area and its mutant figure are listed there too.

@@ -296,6 +296,17 @@ the record names sign-off). Hold is the worst over both corners.
      - 76,411
      - 82.2% over the band
      - :doc:`band_demand`
+   * - L11
+     - ``rxeq_lane``
+     - full sign-off on the derivative's build, ``SIGNOFF PASS``
+     - +21.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 56,373
+     - 71.7% placed
+     - :doc:`band_demand`
    * - O6
      - ``rxeq_top``, 1.70:1
      - routed, full sign-off, ``SIGNOFF FAIL`` (mutants, levels, goals,
