@@ -441,11 +441,15 @@ Derivative at 1.7 to 1
 ----------------------
 
 Release 1.1 stands on a 1.50 to 1 die. The chip's slot for the block is about
-1.7 to 1, so we are preparing a derivative on 397.440 x 235.440 um (1.69 to 1,
-93,573 um2) with the same function, partitions, pin edges and layer plan. Its
-band is 61.56 um tall, and a strip 22.464 um wide opens east of the partition
-row. ``make DERIVATIVE=1`` builds it from its own design description and layout
-settings in a build folder of its own, and the release stays the default.
+1.7 to 1, so we are preparing a derivative with the same function, partitions,
+pin edges and layer plan. It was first tried on 397.440 x 235.440 um (1.69 to
+1, 93,573 um2, the release's area), with a band 61.56 um tall and a strip
+22.464 um wide east of the partition row. The sections below show why that
+band cannot hold the top. The derivative now stands on 414.720 x 243.540 um
+(1.70 to 1, 101,001 um2), with a band of 69.66 um and a strip of 39.744 um.
+``make DERIVATIVE=1`` builds it from its own design description, layout
+settings and sign-off configuration in a build folder of its own, and the
+release stays the default.
 
 Demand and supply
 ~~~~~~~~~~~~~~~~~
