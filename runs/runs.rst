@@ -358,4 +358,13 @@ CI trials
      - ``.ci/run`` on a clean clone with an empty HOME and nothing else
        running; the run of the surviving mutants at the ports took 93 s and
        the top's layout checks finished beside the project's checks
-
+   * - ``d13a425``
+     - 56 min
+     - 28 passed, 0 failed
+     - ``.ci/run`` on a clean clone with an empty HOME; the derivative's files
+       were in, and CI builds and checks release 1.1 alone
+   * - ``3fc8340``
+     - 55 min
+     - 30 passed, 0 failed
+     - the same, with the derivative's weight-copy and paired-engine tests
+       added to the checks
