@@ -475,6 +475,17 @@ the control draw of mutants (18 of 20). What failed:
 - ``record``: no row for the derivative in ``runs/signoff.csv``, which a run
   with ``--record`` writes.
 
+A second run of the top with ``--record`` (78 minutes, after L11) wrote the
+derivative's figures into ``runs/signoff.csv`` and ended open on the two
+listed misses alone, with the same figures and 275.49 mW with the partitions:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        3 of 4 items passed
+   SIGNOFF OPEN rxeq_top_derivative (not signed off): 27 passed; open: mutants, goals
+
 The project's own checks on O6's build (``make DERIVATIVE=1 check-flat
 check-scan`` and ``scripts/physical.py``) all passed but utilization:
 

@@ -310,7 +310,8 @@ the record names sign-off). Hold is the worst over both corners.
    * - O6
      - ``rxeq_top``, 1.70:1
      - routed, full sign-off, ``SIGNOFF FAIL`` (mutants, levels, goals,
-       record)
+       record); run again after L11 with ``--record``, ``SIGNOFF OPEN``
+       (mutants, goals, both listed)
      - +5.6 (sign-off)
      - 0
      - +10.0 (sign-off)

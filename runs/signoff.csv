@@ -33,3 +33,20 @@ rxeq_top,setup_slack_ns,0.004253
 rxeq_top,synth_cells,70198
 rxeq_top,timed_endpoints,79978
 rxeq_top,wire_length_um,646694
+rxeq_top_derivative,bench_cycles,4910
+rxeq_top_derivative,bench_idle_cycle_pct,5.543
+rxeq_top_derivative,bench_latency_max_cycles,14
+rxeq_top_derivative,bench_symbols_per_valid_cycle,20
+rxeq_top_derivative,cell_area_um2,17155.1
+rxeq_top_derivative,core_area_um2,99583.7
+rxeq_top_derivative,die_area_um2,101001
+rxeq_top_derivative,excepted_endpoints,4306
+rxeq_top_derivative,exceptions,18
+rxeq_top_derivative,hold_slack_ns,0.009977
+rxeq_top_derivative,max_delays_ns,17.217
+rxeq_top_derivative,period_ns,0.711111
+rxeq_top_derivative,power_mw,275.491
+rxeq_top_derivative,setup_slack_ns,0.00562
+rxeq_top_derivative,synth_cells,76395
+rxeq_top_derivative,timed_endpoints,87138
+rxeq_top_derivative,wire_length_um,664430
