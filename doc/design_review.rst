@@ -6,8 +6,9 @@ finding below was shown with a failing case, and the plan was changed to answer
 it. R1 to R12 are the findings on the first plan. S1 to S4 are cases raised
 later against the merge, alignment and training design, and reviewed the same
 way. D1 to D7 are the findings on the plan's section Derivative at 1.7 to 1,
-and D8 to D12 those on its paired engines, each from a review with only the
-requirements, the interface and the plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
+D8 to D12 those on its paired engines, and D13 to D20 those on its area
+recovery, each from a review with only the requirements, the interface and the
+plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
 muharraq-rxeq*.
 
 Bench runs are named by their ``test=`` argument. The status column records
@@ -332,3 +333,96 @@ whether the covering test or run has passed, and it is updated from the runs.
      - ``tests/stale_pair/run.sh``: every accumulate of six groups equals the
        reference gradient sums exactly, with random windows and errors
      - passed
+   * - D13
+     - The interface does not fix the cycle in which the merge starts. The
+       lanes' deskewed marker words come within a cycle of each other, and a
+       start between them puts two lanes' FIFOs on one marker and two on the
+       next, 128 words apart. The leading FIFO is written while full about 21
+       cycles later and the merge restarts. In the review's own model of the
+       interface about 1.3% of starts at a random cycle split so. The same
+       holds at 24 words.
+     - medium
+     - Not yet answered. The RTL starts the merge from the relock of the last
+       lane after the delay load, through registers in the alignment unit,
+       the merge and each FIFO, but no argument or test yet shows that this
+       start never falls between two lanes' marker words.
+     - none yet; the testbench's runs show no restart after any alignment
+     - open
+   * - D14
+     - The 19-word budget leaves no word for a deskew that is a word off. A
+       measured lead of 33 is loaded as 32, and with lanes at +200 and -200
+       ppm the leading FIFO overflowed at cycle 39,360 in the review's model,
+       inside the 40,000 cycles of the specification's simulation.
+     - medium
+     - The merge FIFO holds 20 words: 2 for idle-cycle differences, 1 from
+       write to pop, 1 for the deskew's rounding and 16 of drift.
+     - the testbench's drift run on the derivative (``tests/ppm/run.sh``)
+     - see the run record
+   * - D15
+     - Lane 3's merge FIFO and alignment detector work on ``u_lane3``'s
+       ``dec_*`` and ``dsk_*`` pins at the west end of its north edge and on
+       ``dec_data`` west of lane 3's group, 60 to 90 um from the strip. Moving
+       them there adds 100 to 150 nets along lane 3's group, where the SRAMs
+       block M2 and M4.
+     - medium
+     - The plan states where their pins lie and that their wires run along
+       the band's lower rows, below the SRAMs, and gives the measured
+       crossings. The move stays because the band needs the area.
+     - ``scripts/crossings.py`` on O7d: 876 and 942 nets at x = 340 and
+       360 um, with 2,520 and 3,861 free tracks; routed with no router
+       violation
+     - measured
+   * - D16
+     - The floorplan table counted the move of lane 3's units to the strip
+       twice, since O7c had already placed them there. Read otherwise, the
+       recoveries bring the band to about 70%, and a 1.70 to 1 die of the
+       goal's area would do. The band's 241 rows include the margin.
+     - medium
+     - The plan says that O7c includes the move, so only the RTL recoveries
+       lower the band, to about 73%, and that a 1.70 to 1 die's 61.8 um band
+       would hold the same cells at about 77%. The row count is 237 rows of
+       cells.
+     - ``scripts/check_floorplan.py`` on the placed O7 runs
+     - see the run record
+   * - D17
+     - With the engine's staging gone, the default set streams into the
+       previous-set register after ``crst_n`` and the commit swaps the two,
+       so the previous set holds the unwritten contents from before the
+       reset. If its number read 0, a record of set 0 would match it.
+     - medium
+     - No fault: as before the change, the previous set is never chosen
+       while its number equals the current set's, which is the case after
+       the first commit after reset.
+     - ``tests/set_swap/run.sh``
+     - see the run record
+   * - D18
+     - The plan's count of records between a commit and the next fold (192)
+       ignored the records read before the fold's commit, and the stale
+       rule's text in the interface says that a set lives until set s + 2 is
+       committed, while its register is now written from the fold that makes
+       set s + 2.
+     - low
+     - The plan counts 172 records (12 groups less those read before the
+       fold's commit, about 169 for a lane served in every slot) against at
+       most 132 waiting. The interface states the derivative's rule.
+     - ``tests/set_swap/run.sh`` (a record of the previous set during a
+       stream is discarded and counted); ``tests/stale_pair/run.sh``
+     - see the run record
+   * - D19
+     - The reset domain of the weight copy's flag was not stated. If
+       ``rgrst_n`` cleared it, ``WEIGHT_N_k`` would read 0 indefinitely after
+       ``rgrst_n`` alone with training disabled, since no commit follows.
+     - low
+     - The flag is cleared only by the core reset (``crst_n``), in the copy's
+       own ``cclk`` domain. The interface says so.
+     - ``tests/weight_copy/run.sh`` (the flag after the core reset); a ring
+       read after ``rgrst_n`` alone is not written
+     - partly covered
+   * - D20
+     - The plan's section Status at its source still said that the copy has
+       no reset, and the interface's Merge section and the plan's Merge FIFO
+       depth still gave 24 words for the derivative.
+     - low
+     - Both documents now give the derivative's figures beside the release's.
+     - none (documents)
+     - closed

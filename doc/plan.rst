@@ -679,6 +679,158 @@ stream where two lanes' streams meet at the engine's flanks, but across lane
 One accumulate stream for four lanes would also make the lanes' bursts wait
 for each other, which the interface excludes.
 
+Area recovery
+~~~~~~~~~~~~~
+
+O6 routes at 1.70 to 1, but on 101,001 um2 against the goal of 94,500 um2.
+The goal is the specification's utilization (partitions at 72%, top at 66%)
+applied to the design, and it does not depend on the aspect ratio. At 1.7 to 1
+part of the top's area becomes a strip east of ``u_lane3``, which O6 used for
+the ring master alone. We therefore measured where the top's area goes
+(*Top area audit* in the run records) and recover it at its causes, and we use
+the east strip for the logic whose data flow lies there.
+
+The audit shows that registers are about half of the top's placed cell area,
+and that most of them hold state that the function needs: weight sets, group
+sums, accumulator pipelines and the merge FIFOs' words. Three items are
+implementation choices that the function does not need.
+
+.. list-table:: Recoveries (cells and registers at synthesis, area as placed, estimates)
+   :header-rows: 1
+
+   * - item
+     - change
+     - registers
+     - um2
+     - region
+   * - merge FIFO depth
+     - 20 words a lane instead of 24 (below)
+     - -656
+     - -270
+     - band, lane 3 in the strip
+   * - engine weight staging
+     - the incoming set shifts into the lane's previous set, which no record
+       needs while a set streams (below)
+     - -464
+     - -190
+     - band
+   * - capture write data
+     - one write-data register for both of a lane's capture banks, which are
+       never written in one cycle
+     - -256
+     - -95
+     - band
+   * - status copy reset (D7)
+     - a flag per lane holds ``WEIGHT_N_k`` at its reset value of 0 until the
+       lane's first commit
+     - +4
+     - +45
+     - strip
+   * - lane 3's merge FIFO, alignment detector and weight update
+     - placed in the east strip (below)
+     -
+     - about -700 from the band
+     - strip
+
+We also looked at the engine's group snapshot, which holds a closed group for
+its burst while the lane's next group sums. Only part of it could go if the
+next record of the lane always came a slot later, but a lane whose partner
+delivers nothing is served in every slot, and its next record changes the sums
+one cycle after the group closes. The snapshot stays. The ring master's
+status copy was measured in O4b and stays too. It lies in the strip, which
+has room.
+
+**Merge FIFO depth.** The 24 words of *Merge FIFO depth* add a wander share of
+5 words to a drift share of 16. The two serve different cases. In the field the
+lanes share one long-term rate and wander against each other, and nothing
+drifts. In the specification's simulation the lanes run at distinct static
+offsets for under 40,000 cycles, with no wander beyond the testbench's small
+one (20 ppm over 7 us, about 22 ps). A run that must avoid a merge restart
+meets one case or the other. The review added one word for a deskew that is a
+word off (a measured lead of 33 is loaded as 32, D14), so the depth is
+2 + 1 + 1 + max(5, 16) = 20 words: idle-cycle differences, write to pop, the
+deskew's rounding and the drift. At 400 ppm between two lanes 16 words last
+about 42,350 cycles.
+
+**Engine weight staging.** Each engine kept a next set for each lane, which
+took the stream until the commit moved it into the current set. A set streams
+after a fold, and at least 172 of the lane's records are read between a
+commit and the next fold (12 groups less the records read before the fold's
+commit), while at most 132 records of the previous set were waiting at the
+commit (*Update interval minimum*). No record of the previous set is therefore left
+when the next set streams, so the stream goes into the previous set's register
+and the commit swaps the two. From the first write until the commit the
+previous set's number matches no record, so a record of it would be discarded
+and counted as stale instead of being computed with a partly written set.
+
+**East strip.** The ring and scan ports lie on the east edge, and so do
+``u_lane3``'s ring pins, so the ring master stands in the strip. The strip is
+the east end of ``u_lane3``'s column, and its north end meets the band's lower
+rows below lane 3's SRAM group. Lane 3's merge FIFO, alignment detector and
+weight update work on the partition's north pins (``dec_*`` and ``dsk_*`` at
+the west end of that edge, ``wt_*`` in its middle) and on ``dec_data`` above
+the lane's logic, so they are the lane's own units, but their pins lie 60 to 90
+um west of the strip. Their wires run east along the band's lower rows, which
+the SRAMs do not block. O7d measured the cost: 876 and 942 nets cross lines
+through lane 3's SRAM group (x = 340 um, across its banks, and x = 360 um,
+along its capture channel), 2,520 and 3,861 free horizontal tracks there, and
+the layout routes with no router violation. No unit of another lane goes into
+the strip, and the floorplan check holds every register in it to the ring
+master and lane 3.
+
+.. list-table:: Floorplan at the goal (estimates from O7c and the recoveries)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 395.280 x 238.950 um, 1.654 to 1, 94,452 um2
+   * - band, including the 1.08 um margin
+     - 65.07 um (237 rows of cells), the tallest that 1.65 to 1 allows within
+       the goal
+   * - east strip, from ``u_lane3`` to the die edge
+     - 25.488 um
+   * - band rows, as the floorplan check counts them
+     - 25,146 um2, of which the SRAMs hold 6,554
+   * - band as placed, O6's RTL with lane 3's units in the strip (O7c)
+     - 75.4%
+   * - band as placed, with the recoveries
+     - about 73%
+   * - east strip as placed, with the recoveries
+     - about 53%
+   * - top over band, south strip and east strip
+     - about 66.8%
+
+The strip's figure includes lane 3's units, which O7c placed there already,
+so only the three RTL recoveries lower the band. It stays about three points
+above the release's 70.2%. Run O7c placed O6's RTL on this die at 75.4% and
+routed it with no router violation, setup -17.3 ps and hold +10.1 ps after
+repair, and O7d, with the engine's staging gone, at 74.6% with setup +0.8 ps
+and hold +10.0 ps. A band at about 73% therefore routes and repairs. A die of
+the goal's area at 1.70 to 1 (400.7 x 235.7 um) has a band of 61.8 um, which
+would hold the same cells at about 77%, so we take the lowest ratio that the
+outline allows. The other figures of the function do
+not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the recoveries
+   * - ppm simulation, distinct static offsets up to 200 ppm, under 40,000
+       cycles, word-aligned, no merge restart
+     - 16 words of drift share, about 42,350 cycles, with a word for the
+       deskew's rounding
+   * - elastic-buffer read to decision, 16 cycles plus the deskew
+     - unchanged: the lane pipeline and the merge's write-to-pop path are the
+       same, and only the FIFO's capacity changes
+   * - one record per 16 valid cycles a lane
+     - unchanged
+   * - accumulates every cycle, back to back, loop of 6 cycles
+     - unchanged: the bank controller is the release's
+   * - 20 symbols a valid cycle
+     - unchanged
+
 Derivations
 -----------
 
