@@ -16,8 +16,9 @@ PLATFORM_LEFS = [
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # TARGETS
-# Utilization is standard cells and taps over the core; at the top it is the
-# band's cells and SRAMs over the band. Placement comes before the clock tree and
+# Utilization is standard cells and taps over the core. At the top it is the
+# cells and SRAMs over every region that has rows: the band, the south strip and
+# a side strip that keeps its rows. Placement comes before the clock tree and
 # repair, which add a few points, so the window sits around the target.
 TARGETS = {
     "rxeq_lane": {
@@ -39,6 +40,17 @@ TARGETS = {
         "top_signal_layer": "M7",
         "scan_chains": 9,
         "channel_um": 10.0,
+        # A side strip of at most channel_um carries routing only, as a channel
+        # does, and has no rows. A wider strip must keep its rows, and so counts
+        # in the utilization, and it may hold only logic whose data flow ends at
+        # its edge. On the east edge that is the ring master beside the ring and
+        # scan ports, and u_lane3's column. No port lies on the west edge, so the
+        # west strip has no such units and stays within channel_um. Only
+        # registers carry their unit in their names, so the rule is held on them.
+        "strip_units": {
+            "west": None,
+            "east": re.compile(r"^(u_ring_master|(u_align\.|u_merge\.|u_train\.)?g_lane\[3\])\."),
+        },
         "macros": {"fakeram_256x64": 8, "fakeregfile_64x64": 4},
         "edges": {
             "south": ["lane*_data*", "rclk?", "rrst?_n"],
@@ -50,6 +62,8 @@ TARGETS = {
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)")
+ROW_HEIGHT = 0.270
 
 
 def read_lef_sizes(paths):
@@ -129,6 +143,16 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def row_area(rows, box):
+    left, bottom, right, top = box
+    return sum(max(0.0, min(x + length, right) - max(x, left)) * max(0.0, min(y + ROW_HEIGHT, top) - max(y, bottom))
+               for x, y, length in rows)
+
+
+def inside(x, y, box):
+    return box[0] - 1e-6 <= x < box[2] - 1e-6 and box[1] - 1e-6 <= y < box[3] - 1e-6
+
+
 class Result:
     """Checks in order. A failing check whose key is listed as a known miss is
     printed as MISS and not counted as a fault; it still shows in the output."""
@@ -137,10 +161,16 @@ class Result:
         self.faults = []
         self.misses = []
         self.lines = []
+        self.passed = 0
         self.listed = set(listed)
+        self.figures = {}
+
+    def note(self, text):
+        self.lines.append("      " + text)
 
     def check(self, ok, text, key=None):
         if ok:
+            self.passed += 1
             self.lines.append("ok    " + text)
         elif key in self.listed:
             self.lines.append("MISS  " + text + " (listed in signoff/pending)")
@@ -175,7 +205,7 @@ def judge(level, layout, settings, sizes, listed=()):
     core_x0 = min(row[0] for row in layout["rows"])
     core_y0 = min(row[1] for row in layout["rows"])
     core_x1 = max(row[0] + row[2] for row in layout["rows"])
-    core_y1 = max(row[1] for row in layout["rows"]) + 0.270
+    core_y1 = max(row[1] for row in layout["rows"]) + ROW_HEIGHT
 
     # ROUTING LAYERS
     signal_top = settings.get("signal_layers", "").split("-")[-1]
@@ -235,9 +265,49 @@ def judge(level, layout, settings, sizes, listed=()):
     channels = [boxes[n + 1][0] - boxes[n][2] for n in range(3)]
     result.check(all(0.0 < c <= target["channel_um"] for c in channels),
                  f"channels {' '.join(f'{c:.2f}' for c in channels)} um, at most {target['channel_um']}")
-    result.check(boxes[0][0] - x0 <= target["channel_um"] and x1 - boxes[3][2] <= target["channel_um"],
-                 f"side strips {boxes[0][0] - x0:.2f} and {x1 - boxes[3][2]:.2f} um, at most {target['channel_um']}")
     band_y0 = max(b[3] for b in boxes)
+
+    # REGIONS
+    # The top's core is cut at the partition row. The band, the south strip and
+    # the side strips count where they hold rows; the partitions and the channels
+    # between them never do.
+    row_y0 = min(b[1] for b in boxes)
+    regions = {
+        "band": (core_x0, band_y0, core_x1, core_y1),
+        "south strip": (core_x0, core_y0, core_x1, row_y0),
+        "west strip": (core_x0, row_y0, boxes[0][0], band_y0),
+        "east strip": (boxes[3][2], row_y0, core_x1, band_y0),
+    }
+    rows_in = {name: row_area(layout["rows"], box) for name, box in regions.items()}
+    counted = [name for name in regions if rows_in[name] > 0.01]
+    members = {name: [] for name in regions}
+    stranded = []
+    for name, master, x, y, orient in layout["components"]:
+        if master == "rxeq_lane" or x is None:
+            continue
+        region = next((region for region, box in regions.items() if inside(x, y, box)), None)
+        if region in counted:
+            members[region].append((name, master))
+        else:
+            stranded.append(name)
+
+    # SIDE STRIPS
+    for side, width, box in (("west", boxes[0][0] - x0, regions["west strip"]),
+                             ("east", x1 - boxes[3][2], regions["east strip"])):
+        allowed = target["strip_units"][side]
+        if f"{side} strip" not in counted:
+            result.check(width <= target["channel_um"],
+                         f"{side} strip {width:.2f} um without rows, at most {target['channel_um']}")
+        elif width <= target["channel_um"]:
+            result.check(False, f"{side} strip {width:.2f} um holds rows, which a strip of at most "
+                                f"{target['channel_um']} um must not")
+        elif allowed is None:
+            result.check(False, f"{side} strip {width:.2f} um with rows, but no port's data flow lies on the {side} edge")
+        else:
+            registers = [name for name, master in members[f"{side} strip"] if REGISTER.match(master)]
+            foreign = [name for name in registers if not allowed.match(name)]
+            result.check(not foreign, f"{side} strip {width:.2f} um with rows, counted; {len(registers)} registers, "
+                                      f"{len(foreign)} of other units ({' '.join(foreign[:3])})")
 
     # MACROS
     macros = [c for c in layout["components"] if c[1] in target["macros"]]
@@ -250,7 +320,10 @@ def judge(level, layout, settings, sizes, listed=()):
         macro_width, macro_height = footprint(sizes[master], orient)
         if y < band_y0 - 1e-6 or y + macro_height > y1 + 1e-6 or x < x0 or x + macro_width > x1:
             outside.append(name)
-        lane = [n for n, b in enumerate(boxes) if b[0] - 1e-6 <= x + macro_width / 2 <= b[2] + target["channel_um"]]
+        # A counted east strip belongs to u_lane3's column, so lane 3's group
+        # may stand over it.
+        lane = [n for n, b in enumerate(boxes)
+                if b[0] - 1e-6 <= x + macro_width / 2 <= (x1 if n == 3 and "east strip" in counted else b[2] + target["channel_um"])]
         # Every pin of both macros lies on the left edge of the LEF view, so the
         # pin edge must look into the band, not at the die edge.
         pin_side = {"N": "west", "FS": "west", "FN": "east", "S": "east"}.get(orient)
@@ -296,14 +369,22 @@ def judge(level, layout, settings, sizes, listed=()):
     cclk = [pin for pin in signal_pins if pin["name"] == "cclk"]
     result.check(bool(cclk) and abs(cclk[0]["x"] - (x0 + x1) / 2) <= 0.1 * width, "cclk at the centre of the north edge")
 
-    # BAND UTILIZATION
-    band = [(m, x, y, o) for _, m, x, y, o in layout["components"]
-            if m != "rxeq_lane" and m in sizes and x is not None and y >= band_y0 - 0.5]
-    band_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in band)
-    band_core = (core_x1 - core_x0) * (core_y1 - band_y0)
-    utilization = 100.0 * band_area / band_core
+    # UTILIZATION
+    used = total = 0.0
+    for region, box in regions.items():
+        if region not in counted:
+            result.note(f"{region}: no rows, left out")
+            continue
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        cells = sum(sizes[master][0] * sizes[master][1] for _, master in members[region])
+        used += cells
+        total += area
+        result.note(f"{region}: {100.0 * cells / area:.1f}% ({cells:.1f} um2 of cells and SRAMs over {area:.1f} um2)")
+    result.check(not stranded, f"every cell of the top in a region with rows ({len(stranded)} not: {' '.join(stranded[:3])})")
+    utilization = 100.0 * used / total
+    result.figures = {"used": used, "area": total}
     low, high = target["utilization"]
-    result.check(low <= utilization <= high, f"band utilization {utilization:.1f}% in {low}..{high}")
+    result.check(low <= utilization <= high, f"utilization {utilization:.1f}% over {', '.join(counted)} in {low}..{high}")
     return result
 
 
@@ -339,19 +420,97 @@ def self_test(level, def_path):
         area = re.search(r"DIEAREA\s*\(\s*0\s+0\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text)
         faults["an outline of 1.30:1"] = text.replace(
             area.group(0), f"DIEAREA ( 0 0 ) ( {area.group(1)} {int(int(area.group(1)) / 1.3)} )", 1)
+        faults.update(region_faults(text, sizes))
     failures = 0
     for fault, bad in faults.items():
         bad_settings = dict(settings)
+        bad_sizes = sizes
+        wanted = None
+        if isinstance(bad, tuple):
+            bad, wanted, bad_sizes = bad
         if bad is None:
             bad_settings["signal_layers"] = "M2-M8"
             bad = text
-        outcome = judge(level, read_def(bad), bad_settings, sizes)
+        outcome = judge(level, read_def(bad), bad_settings, bad_sizes)
         # A planted fault is caught when a check fails that passed, or fails
-        # with other figures than on the clean layout.
-        caught = bool(set(outcome.faults) - set(clean.faults))
-        print(("caught  " if caught else "MISSED  ") + fault)
+        # with other figures than on the clean layout. A fault aimed at one
+        # rule must be caught by that rule, and its twin must pass it.
+        new = set(outcome.faults) - set(clean.faults)
+        if wanted is None:
+            caught = bool(new)
+        elif wanted.startswith("!"):
+            caught = not any(line.startswith(wanted[1:]) for line in new)
+        else:
+            caught = any(line.startswith(wanted) for line in new)
+        passed = wanted is not None and wanted.startswith("!")
+        print(("passed  " if passed and caught else "caught  " if caught else "WRONG   " if passed else "MISSED  ") + fault)
         failures += not caught
     return failures == 0
+
+
+def region_faults(text, sizes):
+    """Faults for the regions, each as (text, the rule that must catch it, sizes)."""
+    layout = read_def(text)
+    units = 1000
+    lanes = sorted((c for c in layout["components"] if c[1] == "rxeq_lane"), key=lambda c: c[2])
+    boxes = [(x, y, x + footprint(sizes[m], o)[0], y + footprint(sizes[m], o)[1]) for _, m, x, y, o in lanes]
+    row_y0, row_y1 = min(b[1] for b in boxes), max(b[3] for b in boxes)
+    die_x1 = layout["die"][2]
+    row_statement = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;\n", re.M)
+    site = row_statement.search(text).group(1)
+
+    def with_rows(body, drop, add):
+        kept = row_statement.sub(lambda m: "" if drop(int(m.group(2)) / units, int(m.group(3)) / units) else m.group(0), body)
+        rows = "".join(f"ROW ROW_PLANTED_{n} {site} {x} {y} {'N' if n % 2 == 0 else 'FS'} DO {count} BY 1 STEP 54 0 ;\n"
+                       for n, (x, y, count) in enumerate(add))
+        anchor = list(row_statement.finditer(kept))[-1]
+        return kept[:anchor.end()] + rows + kept[anchor.end():]
+
+    def in_east_strip(x, y):
+        return x >= boxes[3][2] - 1e-6 and row_y0 < y + ROW_HEIGHT and y < row_y1
+
+    def move(body, pattern, x, y):
+        entry = re.search(r"^(\s*-\s+" + pattern + r"\s+\S+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)", body, re.M)
+        return body.replace(entry.group(0), f"{entry.group(1)}( {int(x * units)} {int(y * units)} )", 1)
+
+    faults = {}
+    middle = int((row_y0 + row_y1) / 2 * units) // 270 * 270
+    faults["a row in the west strip"] = (
+        with_rows(text, lambda x, y: False, [(int(layout["die"][0] * units) + 1080, middle, 50)]), "west strip", sizes)
+    area = re.search(r"DIEAREA\s*\(\s*0\s+0\s*\)\s*\(\s*(\d+)\s+(\d+)\s*\)", text)
+    wider = text.replace(area.group(0), f"DIEAREA ( 0 0 ) ( {int(area.group(1)) + 10000} {area.group(2)} )", 1)
+    faults["an east strip 10 um wider, without rows"] = (with_rows(wider, in_east_strip, []), "east strip", sizes)
+
+    # A strip with rows of its own, made 40 um wide where the layout has none.
+    strip = text
+    if not any(in_east_strip(x, y) for x, y, _ in layout["rows"]):
+        strip = text.replace(area.group(0), f"DIEAREA ( 0 0 ) ( {int(area.group(1)) + 40000} {area.group(2)} )", 1)
+        start = int(boxes[3][2] * units) + 2052
+        count = (int(die_x1 * units) + 40000 - 1080 - start) // 54
+        strip = with_rows(strip, lambda x, y: False,
+                          [(start, y, count) for y in range(int(row_y0 * units) // 270 * 270 + 270, int(row_y1 * units), 270)])
+    spot_x, spot_y = boxes[3][2] + 4.0, round((row_y0 + row_y1) / 2 / ROW_HEIGHT) * ROW_HEIGHT
+    ring = move(strip, r"u_ring_master\.\S+\$_DFF\S*", spot_x, spot_y)
+    faults["a ring master register in a wide east strip with rows"] = (ring, "!east strip", sizes)
+    faults["a register of lane 0 in the east strip"] = (
+        move(ring, r"g_lane\\\[0\\\]\.\S+\$_DFF\S*", spot_x + 2.0, spot_y), "east strip", sizes)
+
+    faults["a cell in the channel east of u_lane1"] = (
+        move(text, r"_\d+_", boxes[1][2] + 1.0, spot_y), "every cell", sizes)
+    faults["the south strip's rows removed"] = (with_rows(text, lambda x, y: y < row_y0, []), "every cell", sizes)
+
+    # The block takes the total 0.1 point over the window from the south strip,
+    # which the band's figure alone did not see.
+    figures = judge("rxeq_top", layout, {}, sizes).figures
+    extra = (TARGETS["rxeq_top"]["utilization"][1] + 0.1) / 100.0 * figures["area"] - figures["used"]
+    block = dict(sizes)
+    block["PLANTED_BLOCK"] = (extra / (4 * ROW_HEIGHT), 4 * ROW_HEIGHT)
+    count = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.M)
+    planted = text.replace(count.group(0), f"COMPONENTS {int(count.group(1)) + 1} ;\n"
+                           f"- planted_block PLANTED_BLOCK + PLACED ( {int(min(r[0] for r in layout['rows']) * units)} "
+                           f"{int(min(r[1] for r in layout['rows']) * units)} ) N ;", 1)
+    faults[f"a block of {extra:.0f} um2 in the south strip"] = (planted, "utilization", block)
+    return faults
 
 
 def main():
@@ -367,8 +526,7 @@ def main():
     text, settings, sizes = load(args.level, args.def_path)
     result = judge(args.level, read_def(text), settings, sizes, args.listed)
     print("\n".join(result.lines))
-    passed = len(result.lines) - len(result.faults) - len(result.misses)
-    print(f"{args.level}: {passed} passed, {len(result.misses)} listed misses, {len(result.faults)} failed")
+    print(f"{args.level}: {result.passed} passed, {len(result.misses)} listed misses, {len(result.faults)} failed")
     sys.exit(1 if result.faults else 0)
 
 

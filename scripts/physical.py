@@ -31,6 +31,9 @@ LEVELS = {
         "signal_layer": "M7",
         "partition": ("rxeq_lane", 4),
         "channel": 10.0,
+        # A side strip wider than a channel must keep its rows, and only the
+        # east one may: the ring and scan ports lie on that edge, none on the west.
+        "wide_strips": ("east",),
         "chains": ["cclk", "cclk", "cclk", "cclk", "rclk0", "rclk1", "rclk2", "rclk3", "rgclk"],
     },
 }
@@ -241,21 +244,54 @@ def read_layout(lines):
     return layout
 
 
-def core_box(layout, library):
-    """The core as the box around the rows, in microns."""
+def row_boxes(layout, library):
+    """Each ROW statement as a box in microns."""
     if not layout.rows:
         raise CannotRun("the DEF has no ROW statements")
-    x0 = y0 = math.inf
-    x1 = y1 = -math.inf
+    boxes = []
     for site, x, y, columns, count, step_x, step_y in layout.rows:
         if site not in library.sites:
             raise CannotRun(f"site {site} is in no LEF file given")
         site_width, site_height = library.sites[site]
         width = layout.microns(step_x) * (columns - 1) + site_width if columns > 1 else site_width
         height = layout.microns(step_y) * (count - 1) + site_height if count > 1 else site_height
-        x0, y0 = min(x0, layout.microns(x)), min(y0, layout.microns(y))
-        x1, y1 = max(x1, layout.microns(x) + width), max(y1, layout.microns(y) + height)
-    return x0, y0, x1, y1
+        boxes.append((layout.microns(x), layout.microns(y), layout.microns(x) + width, layout.microns(y) + height))
+    return boxes
+
+
+def core_box(layout, library):
+    """The core as the box around the rows, in microns."""
+    boxes = row_boxes(layout, library)
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def top_regions(layout, library, partitions):
+    """The top's core cut at the partition row: region name, box and area of rows in it.
+
+    The partitions and the channels between them are no region."""
+    x0, y0, x1, y1 = core_box(layout, library)
+    rows = row_boxes(layout, library)
+    bottom = min(box[1] for box in partitions)
+    top = max(box[3] for box in partitions)
+    regions = {
+        "band": (x0, top, x1, y1),
+        "south_strip": (x0, y0, x1, bottom),
+        "west_strip": (x0, bottom, partitions[0][0], top),
+        "east_strip": (partitions[-1][2], bottom, x1, top),
+    }
+    return {name: (box, sum(overlap(box, row) for row in rows)) for name, box in regions.items()}
+
+
+def region_of(regions, x, y):
+    for name, (box, _) in regions.items():
+        if box[0] - 1e-6 <= x < box[2] - 1e-6 and box[1] - 1e-6 <= y < box[3] - 1e-6:
+            return name
+    return None
 
 
 def footprint(library, master, orient):
@@ -310,39 +346,60 @@ def check_utilization(level, lines, library):
     x0, y0, x1, y1 = core_box(layout, library)
     core = (x1 - x0) * (y1 - y0)
     partition = LEVELS[level]["partition"]
+    regions = every_region = None
+    if partition:
+        # The top counts wherever it has rows: the band, the south strip and a
+        # side strip that keeps its rows. A region without rows is left out.
+        every_region = top_regions(layout, library, partitions_of(level, layout, library))
+        regions = {name: region for name, region in every_region.items() if region[1] > 0.01}
     cells = taps = macros = 0.0
     fillers = 0
-    for name, master, *_ in layout.components:
+    used = dict.fromkeys(regions or (), 0.0)
+    stranded = []
+    for name, master, x, y, orient in layout.components:
         kind = library.kind(master)
         if partition and master == partition[0]:
             continue
         if kind == "filler":
             fillers += 1
-        elif kind == "block":
+            continue
+        if kind == "block":
             macros += library.area(master)
         elif kind == "tap":
             taps += library.area(master)
         else:
             cells += library.area(master)
-    area = core
-    if partition:
-        # The partition row (partitions, the channels between them and the side
-        # strips) carries no rows for the top, so it leaves the core whole.
-        boxes = partitions_of(level, layout, library)
-        row_bottom = max(y0, min(box[1] for box in boxes))
-        row_top = min(y1, max(box[3] for box in boxes))
-        row = (x1 - x0) * max(0.0, row_top - row_bottom)
-        area = core - row
-        report.note(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, {core:.1f} um2, partition row {row:.1f} um2")
+        if regions is not None:
+            region = region_of(regions, layout.microns(x), layout.microns(y)) if x is not None else None
+            if region is None:
+                stranded.append(name)
+            else:
+                used[region] += library.area(master)
+    report.note(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, {core:.1f} um2")
+    if regions is None:
+        area = core
+        counted = cells + taps + macros
     else:
-        report.note(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, {core:.1f} um2")
+        area = counted = 0.0
+        for name, (box, rows) in every_region.items():
+            if name not in regions:
+                report.note(f"{name}: no rows, left out")
+                continue
+            size = (box[2] - box[0]) * (box[3] - box[1])
+            area += size
+            counted += used[name]
+            report.note(f"{name}: {100.0 * used[name] / size:.3f}% ({used[name]:.1f} um2 over {size:.1f} um2)")
     report.note(f"cells {cells:.1f} um2, taps {taps:.1f} um2, macros {macros:.1f} um2, "
                 f"{fillers} fillers left out, over {area:.1f} um2")
-    utilization = 100.0 * (cells + taps + macros) / area
+    utilization = 100.0 * counted / area
     limit = LEVELS[level]["utilization"]
     report.figure("utilization", f"{utilization:.3f}", "%", f"within {UTILIZATION_BAND} of", limit,
                   abs(utilization - limit) <= UTILIZATION_BAND)
-    return report, {"utilization": utilization, "used": cells + taps + macros, "area": area, "core": (x0, y0, x1, y1),
+    if regions is not None:
+        for name in stranded[:3]:
+            report.note(f"in no region with rows: {name}")
+        report.figure("cells_outside_regions", len(stranded), "", "<=", 0, not stranded)
+    return report, {"utilization": utilization, "used": counted, "area": area, "core": (x0, y0, x1, y1),
                     "units": layout.units}
 
 
@@ -378,6 +435,7 @@ def check_channels(level, lines, library):
     boxes = partitions_of(level, layout, library)
     die_x0, die_y0, die_x1, die_y1 = (layout.microns(value) for value in layout.die)
     limit = LEVELS[level]["channel"]
+    regions = top_regions(layout, library, boxes)
     gaps = {}
     gaps[f"strip_west_{boxes[0][4]}"] = boxes[0][0] - die_x0
     for left, right in zip(boxes, boxes[1:]):
@@ -385,9 +443,20 @@ def check_channels(level, lines, library):
     gaps[f"strip_east_{boxes[-1][4]}"] = die_x1 - boxes[-1][2]
     for box in boxes:
         gaps[f"strip_south_{box[4]}"] = box[1] - die_y0
+    rows = {}
     for name, gap in gaps.items():
-        report.figure(name, f"{gap:.3f}", "um", "<=", limit, 0.0 < gap <= limit + 1e-6)
-    return report, {"gaps": gaps, "boxes": boxes, "units": layout.units}
+        side = name.split("_")[1] if name.startswith(("strip_west", "strip_east")) else None
+        rows[name] = regions[f"{side}_strip"][1] if side else 0.0
+        # A side strip of at most a channel carries routing only. A wider one
+        # must keep its rows, which the utilization then counts.
+        if rows[name] <= 0.01:
+            report.figure(name, f"{gap:.3f}", "um", "<=", limit, 0.0 < gap <= limit + 1e-6)
+        elif side in LEVELS[level]["wide_strips"]:
+            report.note(f"{side} strip: {rows[name]:.1f} um2 of rows, counted in the utilization")
+            report.figure(name, f"{gap:.3f}", "um", ">", f"{limit} with rows", gap > limit + 1e-6)
+        else:
+            report.figure(name, f"{gap:.3f}", "um", "<=", f"{limit} without rows", False)
+    return report, {"gaps": gaps, "rows": rows, "boxes": boxes, "units": layout.units}
 
 
 ROUTE_LAYER = re.compile(r"(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|RECT|POLYGON)|(?<!\S)NEW)\s+([^\s()+;]+)")
@@ -642,6 +711,54 @@ def add_component(name, master, x, y):
     return edit
 
 
+def header_edited(path, edit):
+    """The DEF's lines with its header statements (DIEAREA, ROW) changed: edit(line) returns new text or None."""
+    body = False
+    for line in def_lines(path):
+        words = line.split()
+        body = body or bool(words and words[0] in SECTIONS)
+        replaced = None if body else edit(line)
+        yield from [line] if replaced is None else replaced.splitlines(keepends=True)
+
+
+def strip_edits(layout, library, boxes, side, action):
+    """A header edit for a side strip: 'plant' gives it rows, 'widen' widens the die
+    by 40 um east and gives the new strip rows, 'clear' removes the rows in it."""
+    units = layout.units
+    site = layout.rows[0][0]
+    site_width, site_height = library.sites[site]
+    die = list(layout.die)
+    bottom, top = min(box[1] for box in boxes), max(box[3] for box in boxes)
+    if side == "west":
+        left, right = layout.microns(die[0]) + 1.08, boxes[0][0] - 0.5
+    else:
+        die[2] += int(40 * units) if action == "widen" else 0
+        left, right = boxes[-1][2] + 2.0, layout.microns(die[2]) - 1.08
+    columns = int((right - left) / site_width)
+    first = math.ceil(bottom / site_height) * site_height
+    rows = "".join(f"ROW ROW_PLANTED_{n} {site} {int(round(left * units))} {int(round((first + n * site_height) * units))} "
+                   f"{'N' if n % 2 == 0 else 'FS'} DO {columns} BY 1 STEP {int(round(site_width * units))} 0 ;\n"
+                   for n in range(int((top - first) / site_height)))
+    done = []
+
+    def edit(line):
+        words = line.split()
+        if words and words[0] == "DIEAREA":
+            return f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;\n"
+        if not words or words[0] != "ROW":
+            return None
+        if action == "clear":
+            match = ROW.match(line.strip())
+            x, y = layout.microns(int(match.group(2))), layout.microns(int(match.group(3)))
+            width = layout.microns(int(match.group(6) or 0)) * (int(match.group(4) or 1) - 1) + site_width
+            return "" if overlap((x, y, x + width, y + site_height), (boxes[-1][2], bottom, math.inf, top)) > 0 else None
+        if done:
+            return None
+        done.append(True)
+        return line + rows
+    return edit
+
+
 def quiet(check, *arguments):
     """Runs a check without its output: exit code, missed figures or the reason it cannot run, figures, output."""
     output = io.StringIO()
@@ -708,6 +825,22 @@ def planted_faults(level, def_path, library, record, folder, checks):
         if code != 0:
             print(f"SKIPPED the boundary case: the layout itself misses {limit}%")
 
+        # The top counts every region with rows, and a cell where the top has no rows is caught.
+        if LEVELS[level]["partition"]:
+            layout = read_layout(def_lines(def_path))
+            boxes = partitions_of(level, layout, library)
+            units = figures["units"]
+            middle = int(round((boxes[0][1] + boxes[0][3]) / 2 * units))
+            expect(f"a cell in the channel east of {boxes[1][4]}", 1, check_utilization, level,
+                   planted(def_path, add_component("planted_cell", "INVx1_ASAP7_75t_R",
+                                                   int(round((boxes[1][2] + 1.0) * units)), middle)), library)
+            if top_regions(layout, library, boxes)["east_strip"][1] > 0.01:
+                expect("the east strip's rows removed, its cells left without rows", 1, check_utilization, level,
+                       header_edited(def_path, strip_edits(layout, library, boxes, "east", "clear")), library)
+            else:
+                expect("the die widened by 40 um with rows in the east strip, which then count", 1, check_utilization,
+                       level, header_edited(def_path, strip_edits(layout, library, boxes, "east", "widen")), library)
+
     # SLVT SHARE
     if "slvt" in checks:
         code, figures = baseline["slvt"]
@@ -743,9 +876,22 @@ def planted_faults(level, def_path, library, record, folder, checks):
             if boxes:
                 limit = LEVELS[level]["channel"]
                 gap = boxes[2][0] - boxes[1][2]
-                moves = [(boxes[2][4], limit + 0.054 - gap, 1, f"{boxes[2][4]} moved east to a channel of {limit + 0.054:.3f} um"),
-                         (boxes[-1][4], -(limit + 0.054 - (figures["gaps"][f"strip_east_{boxes[-1][4]}"])), 1,
-                          f"{boxes[-1][4]} moved west to an east strip of {limit + 0.054:.3f} um")]
+                east = f"strip_east_{boxes[-1][4]}"
+                moves = [(boxes[2][4], limit + 0.054 - gap, 1, f"{boxes[2][4]} moved east to a channel of {limit + 0.054:.3f} um")]
+                if figures["rows"][east] <= 0.01:
+                    moves.append((boxes[-1][4], -(limit + 0.054 - figures["gaps"][east]), 1,
+                                  f"{boxes[-1][4]} moved west to an east strip of {limit + 0.054:.3f} um"))
+                layout = read_layout(def_lines(def_path))
+                expect("a row in the west strip", 1, check_channels, level,
+                       header_edited(def_path, strip_edits(layout, library, boxes, "west", "plant")), library)
+                if figures["rows"][east] > 0.01:
+                    expect("the east strip's rows removed", 1, check_channels, level,
+                           header_edited(def_path, strip_edits(layout, library, boxes, "east", "clear")), library)
+                else:
+                    expect(f"a row in the east strip of {figures['gaps'][east]:.3f} um", 1, check_channels, level,
+                           header_edited(def_path, strip_edits(layout, library, boxes, "east", "plant")), library)
+                    expect("the die widened by 40 um with rows in the east strip", 0, check_channels, level,
+                           header_edited(def_path, strip_edits(layout, library, boxes, "east", "widen")), library)
                 if code == 0:
                     moves.append((boxes[2][4], limit - gap, 0, f"{boxes[2][4]} moved east to a channel of {limit:.3f} um"))
                 units = figures["units"]
