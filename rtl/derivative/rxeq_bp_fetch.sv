@@ -216,27 +216,31 @@ module rxeq_bp_fetch #(
   logic [1:0][3:0]          prev_set;
   logic [1:0][USED_W-1:0]   cur_weights;
   logic [1:0][USED_W-1:0]   prev_weights;
+  logic [1:0]               refill;             // new set streams into the previous one
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_set
     logic                stream_valid;
     logic                stream_commit;
     logic                commit_late;
     logic                commit;
+    logic                shift;
+    logic [3:0]          shifted;             // parameters of the new set taken so far
     logic [7:0]          stream_data;
     logic [3:0]          stream_set;
-    logic [NPARAM*8-1:0] next_weights;
     logic [USED_W-1:0]   current;             // the output bias is never recomputed
     logic [USED_W-1:0]   previous;
-    logic                next_clk;
+    logic                previous_clk;
     logic                commit_clk;
 
     assign commit = (stream_commit || commit_late) && return_beat != 3'd3;
+    assign shift = stream_valid && shifted != 4'(USED_W/8);
 
     always_ff @(posedge cclk) begin
       if (rst) begin
         stream_valid <= 1'b0;
         stream_commit <= 1'b0;
         commit_late <= 1'b0;
+        shifted <= 4'd0;
         cur_set[lane] <= 4'd0;
         prev_set[lane] <= 4'd0;
       end else begin
@@ -244,19 +248,31 @@ module rxeq_bp_fetch #(
         stream_commit <= wt_commit[lane];
         commit_late <= stream_commit && return_beat == 3'd3;
         if (commit) begin
+          shifted <= 4'd0;
           cur_set[lane] <= stream_set;
           prev_set[lane] <= cur_set[lane];
+        end else if (shift) begin
+          shifted <= shifted + 4'd1;
         end
       end
       stream_data <= wt_data[lane];
       stream_set <= wt_set[lane];
     end
 
-    rxeq_icg u_next_icg (
+    // The new set has no register of its own. It shifts into the previous set, and
+    // the commit swaps the two. The previous set has no records left by then: a
+    // stream follows a fold, the engine processes at least 172 of the lane's records
+    // between a commit and the next fold, and at most 132 records of the older set
+    // are waiting at a commit. From the first write to the commit the previous set
+    // number matches nothing, so that a record of it, which the ports cannot
+    // produce, is counted as stale rather than computed with a partly written set.
+    assign refill[lane] = stream_valid || shifted != 4'd0;
+
+    rxeq_icg u_previous_icg (
       .clk     (cclk),
-      .en      (stream_valid),
+      .en      (shift || commit),
       .test_en (test_en),
-      .gclk    (next_clk)
+      .gclk    (previous_clk)
     );
 
     rxeq_icg u_commit_icg (
@@ -266,14 +282,18 @@ module rxeq_bp_fetch #(
       .gclk    (commit_clk)
     );
 
-    // New weights shift in from the top, so parameter 0 ends at the bottom.
-    always_ff @(posedge next_clk) begin
-      next_weights <= {stream_data, next_weights[NPARAM*8-1:8]};
+    // Weights shift in from the top, so parameter 0 ends at the bottom. The output
+    // bias comes last and is dropped, also when it comes with the commit.
+    always_ff @(posedge previous_clk) begin
+      if (commit) begin
+        previous <= current;
+      end else begin
+        previous <= {stream_data, previous[USED_W-1:8]};
+      end
     end
 
     always_ff @(posedge commit_clk) begin
-      current <= next_weights[USED_W-1:0];
-      previous <= current;
+      current <= previous;
     end
 
     assign cur_weights[lane] = current;
@@ -298,7 +318,7 @@ module rxeq_bp_fetch #(
   assign record_lane = tag_lane[5];
   assign record_set = data_q[55:52];
   assign match_cur = record_set == cur_set[record_lane];
-  assign match_prev = record_set == prev_set[record_lane];
+  assign match_prev = record_set == prev_set[record_lane] && !refill[record_lane];
   assign fresh = match_cur || match_prev;
   assign load = tag_valid[5] && return_beat == 3'd3;
 
