@@ -7,12 +7,11 @@ set clock_layers M4-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # FLOORPLAN
-# The derivative's die is 414.72 x 243.54 um (1.70:1, 101,001 um2). At the area
-# of the release (397.44 x 235.44 um) the band held the top at 82% and the
-# repair after global routing found no room. This band of 69.66 um holds it at
-# the release's density of about 70%, and the die is 6.9% over the area goal.
-# The partitions stand as released, and the width beyond their row is a strip
-# east of u_lane3 that holds the ring master beside the ring ports.
+# The derivative's die is 395.28 x 238.95 um (1.654:1, 94,452 um2), within the
+# area goal. At 1.65:1 and over, the goal allows a band of at most 65.4 um, so
+# the band takes 65.07 um and the rest of the width is a strip east of u_lane3.
+# The strip holds the ring master beside the ring ports and the units of lane
+# 3 that work on the partition's north pins (plan, section Area recovery).
 set lane_abstract [lsearch -inline -glob $::env(CELL_LEFS) *rxeq_lane*.lef]
 if {$lane_abstract eq ""} { error "no abstract of rxeq_lane among the LEF files" }
 set lef_handle [open $lane_abstract]
@@ -23,9 +22,9 @@ close $lef_handle
 set lane_pitch [expr {ceil(($lane_width + 8.0) / 1.728 - 1e-6) * 1.728}]
 set lane_side 5.184
 set lane_south 5.4
-set band_height 69.66
+set band_height 65.07
 set core_margin 1.08
-set east_strip 39.744
+set east_strip 20.304
 set die_width [expr {2 * $lane_side + 3 * $lane_pitch + $lane_width + $east_strip}]
 set die_height [expr {$lane_south + $lane_height + $band_height}]
 set target_utilization 66

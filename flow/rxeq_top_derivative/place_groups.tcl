@@ -8,10 +8,14 @@ proc is_register {master} {
     regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]
 }
 
-# Lane of a register, macro or partition by its name, or shared for the
-# engine and the rest.
+# Lane of a register, macro or partition by its name, the east strip for the
+# ring master and lane 3's merge FIFO, alignment detector and weight update, or
+# shared for the engine and the rest.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
+    if {[regexp {^(?:u_align\.g_lane\[3\]|u_merge\.g_lane\[3\]|u_train\.g_lane\[3\]\.u_wupd)\.} $name]} {
+        return strip
+    }
     if {[regexp {^(?:g_lane|u_align\.g_lane|u_merge\.g_lane|u_train\.g_lane)\[(\d)\]\.} $name -> lane]} {
         return $lane
     }
@@ -19,7 +23,7 @@ proc unit_of {name} {
         return $lane
     }
     if {[regexp {^u_ring_master\.} $name]} {
-        return ring
+        return strip
     }
     return shared
 }
@@ -193,16 +197,17 @@ foreach part $partitions {
     lappend regions [make_region lane$lane INCLUSIVE $boxes($lane) $members($lane)]
 }
 
-# RING MASTER
+# EAST STRIP
 # The strip east of u_lane3 holds the ring master, beside the ring ports and
-# u_lane3's ring pins. The region is exclusive, so that the engine does not
-# spill into the strip, away from the band.
+# u_lane3's ring pins, and lane 3's merge FIFO, alignment detector and weight
+# update, below the lane's north pins. The region is exclusive, so that the
+# engine does not spill into the strip, away from the band.
 set strip_left [expr {[lindex [lindex $partitions end] 3] + $row_halo}]
-set ring_box [list $strip_left $strip_top $core_right $band_bottom]
-set rows [row_area [list $ring_box]]
-puts [format "ring master: %d cells, %.1f um2 in %.1f um2 of strip rows (%.0f%%)" [llength $members(ring)] \
-    $area(ring) $rows [expr {100 * $area(ring) / $rows}]]
-lappend regions [make_region ring EXCLUSIVE [list $ring_box] $members(ring)]
+set strip_box [list $strip_left $strip_top $core_right $band_bottom]
+set rows [row_area [list $strip_box]]
+puts [format "east strip: %d cells, %.1f um2 in %.1f um2 of strip rows (%.0f%%)" [llength $members(strip)] \
+    $area(strip) $rows [expr {100 * $area(strip) / $rows}]]
+lappend regions [make_region strip EXCLUSIVE [list $strip_box] $members(strip)]
 
 # The rows below the partitions serve the buffers of the south ports only. An
 # exclusive region keeps every other cell out of them, which global placement
