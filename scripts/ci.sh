@@ -58,6 +58,7 @@ check stale bash tests/stale/run.sh
 check weight-copy bash tests/weight_copy/run.sh
 check stale-pair bash tests/stale_pair/run.sh
 check set-swap bash tests/set_swap/run.sh
+check merge-start bash tests/merge_start/run.sh
 check fourstate bash tests/fourstate/run.sh
 check survivors bash tests/survivors/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
