@@ -342,12 +342,15 @@ whether the covering test or run has passed, and it is updated from the runs.
        interface about 1.3% of starts at a random cycle split so. The same
        holds at 24 words.
      - medium
-     - Not yet answered. The RTL starts the merge from the relock of the last
-       lane after the delay load, through registers in the alignment unit,
-       the merge and each FIFO, but no argument or test yet shows that this
-       start never falls between two lanes' marker words.
-     - none yet; the testbench's runs show no restart after any alignment
-     - open
+     - No fault. A lane locks on its marker word and the valid word after
+       it, and the start reaches the FIFOs seven cycles after that word of
+       the last lane to lock, at least eight cycles after every lane's marker
+       word of the period, so all four FIFOs begin on the next period's
+       markers. The interface now fixes the start.
+     - ``tests/merge_start/run.sh``: 1,500 alignments with the lanes' marker
+       words from two cycles before to two cycles after lane 0's, no restart,
+       and a copy that starts among the marker words is caught
+     - passed (``tests/merge_start``)
    * - D14
      - The 19-word budget leaves no word for a deskew that is a word off. A
        measured lead of 33 is loaded as 32, and with lanes at +200 and -200

@@ -491,7 +491,10 @@ Merge
 Each lane has a merge FIFO of 24 words: 8 for idle-cycle and wander differences
 and 16 for drift between lane rates. At start, each lane's FIFO begins with that
 lane's next word that matches the marker, so the four FIFOs start on one pattern period and not in
-one common cycle. A pop takes one word from every FIFO when all four hold one,
+one common cycle. The start reaches the FIFOs seven cycles after the valid
+word that follows the marker word of the last lane to lock in step 4. Every
+lane's marker word of that period has passed at least eight cycles earlier,
+so all four FIFOs begin on the marker words of the next period. A pop takes one word from every FIFO when all four hold one,
 and the words go out on ``dec_data`` with ``dec_valid`` one cycle later. Every
 128th pop is a marker pop, and all four words there must match the marker.
 
