@@ -36,8 +36,10 @@ write_list() {
 
 simulate() {
     local name=$1
+    local list=$2
+    shift 2
     local started=$(date +%s.%N)
-    tools/simulate.sh "$build/$name.f" tb_set_swap "$build/$name.log"
+    tools/simulate.sh "$build/$list.f" tb_set_swap "$build/$name.log" "$@"
     local status=$?
     local finished=$(date +%s.%N)
     printf 'set swap: %s exit %d in %.2f s\n' "$name" "$status" "$(awk "BEGIN { print $finished - $started }")"
@@ -48,13 +50,22 @@ simulate() {
 failed=0
 
 # CLEAN RTL
+# The swap case streams and commits set 2 while records are read. The reset
+# case plants sets of its own in the engine before the reset and reads records
+# of set 0 after the default set's commit.
 write_list "$build/clean.f" none none
-simulate clean
-status=$?
-if [ $status -ne 0 ] || [ "$(tail -n 1 "$build/clean.log" 2> /dev/null)" != "set swap: PASS" ]; then
-    echo "set swap: the engine failed, see $build/clean.log"
-    exit 1
-fi
+for name in clean clean_reset_sets; do
+    if [ $name = clean ]; then
+        simulate $name clean
+    else
+        simulate $name clean +reset_sets
+    fi
+    status=$?
+    if [ $status -ne 0 ] || [ "$(tail -n 1 "$build/$name.log" 2> /dev/null)" != "set swap: PASS" ]; then
+        echo "set swap: the engine failed, see $build/$name.log"
+        exit 1
+    fi
+done
 
 # PLANTED FAULTS
 # Each copy of the fetch unit changes one line and counts as caught only if
@@ -62,8 +73,9 @@ fi
 # as caught.
 plant() {
     local name=$1
-    local pattern=$2
-    local replacement=$3
+    local case=$2
+    local pattern=$3
+    local replacement=$4
     local copy=$build/rxeq_bp_fetch.$name.sv
     sed "s/$pattern/$replacement/" "$fetch" > "$copy"
     if [ "$(diff "$fetch" "$copy" | grep -c '^<')" -ne 1 ]; then
@@ -72,7 +84,11 @@ plant() {
         return
     fi
     write_list "$build/$name.f" "$fetch" "$copy"
-    simulate "$name"
+    if [ "$case" = reset_sets ]; then
+        simulate "$name" "$name" +reset_sets
+    else
+        simulate "$name" "$name"
+    fi
     status=$?
     if [ $status -eq 0 ] || grep -qs '^set swap: PASS$' "$build/$name.log" \
             || ! grep -qs '^set swap: FAIL lane .* sums to' "$build/$name.log"; then
@@ -82,21 +98,26 @@ plant() {
 }
 
 # The commit leaves the new set in both registers, so the set before it is lost.
-plant swap_lost '^        previous <= current;$' '        previous <= previous;'
+plant swap_lost swap '^        previous <= current;$' '        previous <= previous;'
 
 # The previous set keeps matching while the next one streams over it.
-plant match_in_stream '^  assign match_prev = record_set == prev_set\[record_lane\] \&\& !refill\[record_lane\];$' \
+plant match_in_stream swap '^  assign match_prev = record_set == prev_set\[record_lane\] \&\& !refill\[record_lane\];$' \
     '  assign match_prev = record_set == prev_set[record_lane];'
 
 # Every write shifts, so the output bias pushes parameter 0 out.
-plant bias_shifted '^    assign shift = stream_valid \&\& shifted != 4'"'"'(USED_W\/8);$' '    assign shift = stream_valid;'
+plant bias_shifted swap '^    assign shift = stream_valid \&\& shifted != 4'"'"'(USED_W\/8);$' '    assign shift = stream_valid;'
 
 # The commit takes a write of its own cycle as one more parameter.
-plant commit_write_shifted '^      current <= previous;$' \
+plant commit_write_shifted swap '^      current <= previous;$' \
     '      current <= stream_valid ? {stream_data, previous[USED_W-1:8]} : previous;'
+
+# The previous set is chosen while both set numbers are equal, which after the
+# first commit gives the set that was current before the reset.
+plant previous_on_equal reset_sets '^  assign match_cur = record_set == cur_set\[record_lane\];$' \
+    '  assign match_cur = record_set == cur_set[record_lane] \&\& !match_prev;'
 
 if [ $failed -ne 0 ]; then
     echo "set swap: FAILED"
     exit 1
 fi
-echo "set swap: passed, and all four planted copies were caught"
+echo "set swap: passed, and all five planted copies were caught"

@@ -97,7 +97,13 @@ module tb_set_swap;
   endfunction
 
   // WEIGHT SETS
+  // With +reset_sets the bench plants a set of its own in the engine's current
+  // and previous registers before the reset, streams and commits the default
+  // set 0, and sends a bank of set 0 records. After that commit both set
+  // numbers are 0 and the previous register holds the planted current set.
   weights_t set_weights [LANES][16];
+  weights_t planted [LANES];
+  bit       reset_sets;
 
   function automatic weights_t random_weights();
     weights_t w;
@@ -179,7 +185,7 @@ module tb_set_swap;
   int           record_gap [RECORDS];
 
   function automatic bit is_stale(int r, int set);
-    return set == 0 && r > TRIGGER;
+    return !reset_sets && set == 0 && r > TRIGGER;
   endfunction
 
   function automatic void make_records();
@@ -194,7 +200,9 @@ module tb_set_swap;
         for (int k = 0; k < 20; k++) begin
           err[5*k +: 5] = 5'($urandom_range(0, 31));
         end
-        if (r < TRIGGER) begin
+        if (reset_sets) begin
+          set = 0;
+        end else if (r < TRIGGER) begin
           set = $urandom_range(0, 1);
         end else if (r == IN_STREAM || r == AFTER_COMMIT) begin
           set = 0;
@@ -269,7 +277,15 @@ module tb_set_swap;
           gradient(records[n][r][143:0], records[n][r][243:144], set_weights[n][record_set[n][r]], 1'b0, g);
           for (int p = 0; p < NPARAM; p++) begin
             expect_sum[n][group][p] += g[p];
-            with_stale[n][group][p] += g[p];
+            if (!reset_sets) begin
+              with_stale[n][group][p] += g[p];
+            end
+          end
+          if (reset_sets) begin
+            gradient(records[n][r][143:0], records[n][r][243:144], planted[n], 1'b0, g);
+            for (int p = 0; p < NPARAM; p++) begin
+              with_stale[n][group][p] += g[p];
+            end
           end
         end
         fresh++;
@@ -389,31 +405,98 @@ module tb_set_swap;
     end
   end
 
+  localparam int USED_W = 7 * HIDDEN * 8;   // the engine keeps no output bias
+
+  weights_t planted_previous [LANES];
+
+  // The registers have no reset, so the planted sets stay through it.
+  task automatic plant_sets();
+    for (int n = 0; n < LANES; n++) begin
+      planted[n] = random_weights();
+      planted_previous[n] = random_weights();
+    end
+    force dut.u_fetch.g_set[0].current = planted[0][USED_W-1:0];
+    force dut.u_fetch.g_set[0].previous = planted_previous[0][USED_W-1:0];
+    force dut.u_fetch.g_set[1].current = planted[1][USED_W-1:0];
+    force dut.u_fetch.g_set[1].previous = planted_previous[1][USED_W-1:0];
+    @(posedge cclk);
+    release dut.u_fetch.g_set[0].current;
+    release dut.u_fetch.g_set[0].previous;
+    release dut.u_fetch.g_set[1].current;
+    release dut.u_fetch.g_set[1].previous;
+  endtask
+
+  function automatic void check_planted(int n, string when, logic [USED_W-1:0] current,
+                                        logic [USED_W-1:0] previous, logic [USED_W-1:0] want_current,
+                                        logic [USED_W-1:0] want_previous);
+    if (current !== want_current || previous !== want_previous) begin
+      report($sformatf("lane %0d %s: current set %h, previous %h, expected %h and %h", n, when, current,
+                       previous, want_current, want_previous));
+    end
+  endfunction
+
   initial begin
+    reset_sets = $test$plusargs("reset_sets");
     void'($urandom(11));
     for (int n = 0; n < LANES; n++) begin
       cap_valid[n] = 1'b0;
       cap_last[n] = 1'b0;
       cap_data[n] = '0;
     end
-    repeat (6) @(posedge cclk);
+    // The sets are planted once the reset has cleared the stream controls.
+    if (reset_sets) begin
+      repeat (2) @(posedge cclk);
+      plant_sets();
+      repeat (3) @(posedge cclk);
+    end else begin
+      repeat (6) @(posedge cclk);
+    end
     rst <= 1'b0;
     repeat (8) @(posedge cclk);
 
-    for (int n = 0; n < LANES; n++) begin
-      commit_set(n, 0, default_weights());
-      commit_set(n, 1, random_weights());
-      set_weights[n][2] = random_weights();
+    if (reset_sets) begin
+      weights_t standard;
+      standard = default_weights();
+      check_planted(0, "after the reset", dut.u_fetch.g_set[0].current, dut.u_fetch.g_set[0].previous,
+                    planted[0][USED_W-1:0], planted_previous[0][USED_W-1:0]);
+      check_planted(1, "after the reset", dut.u_fetch.g_set[1].current, dut.u_fetch.g_set[1].previous,
+                    planted[1][USED_W-1:0], planted_previous[1][USED_W-1:0]);
+      for (int n = 0; n < LANES; n++) begin
+        commit_set(n, 0, standard);
+      end
+      check_planted(0, "after the commit", dut.u_fetch.g_set[0].current, dut.u_fetch.g_set[0].previous,
+                    standard[USED_W-1:0], planted[0][USED_W-1:0]);
+      check_planted(1, "after the commit", dut.u_fetch.g_set[1].current, dut.u_fetch.g_set[1].previous,
+                    standard[USED_W-1:0], planted[1][USED_W-1:0]);
+      for (int n = 0; n < LANES; n++) begin
+        if (dut.u_fetch.cur_set[n] !== 4'd0 || dut.u_fetch.prev_set[n] !== 4'd0) begin
+          report($sformatf("lane %0d set numbers %0d and %0d after the commit, expected 0 and 0", n,
+                           dut.u_fetch.cur_set[n], dut.u_fetch.prev_set[n]));
+        end
+      end
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        commit_set(n, 0, default_weights());
+        commit_set(n, 1, random_weights());
+        set_weights[n][2] = random_weights();
+      end
     end
     make_records();
     expected_sums();
 
-    fork
-      send_records(0);
-      send_records(1);
-      stream_on_trigger(0, LANE0_DELAY);
-      stream_on_trigger(1, 0);
-    join
+    if (reset_sets) begin
+      fork
+        send_records(0);
+        send_records(1);
+      join
+    end else begin
+      fork
+        send_records(0);
+        send_records(1);
+        stream_on_trigger(0, LANE0_DELAY);
+        stream_on_trigger(1, 0);
+      join
+    end
     begin
       int waited;
       waited = 0;
@@ -427,7 +510,7 @@ module tb_set_swap;
     end
     repeat (100) @(posedge cclk);
 
-    for (int n = 0; n < LANES; n++) begin
+    for (int n = 0; n < LANES && !reset_sets; n++) begin
       // where the stream fell
       if (!(read_cycle[n][IN_STREAM] > first_write[n] && read_cycle[n][IN_STREAM] + 16 < commit_cycle[n])) begin
         report($sformatf("lane %0d: record %0d read in cycle %0d, not inside the stream (%0d to %0d)",
@@ -437,7 +520,26 @@ module tb_set_swap;
         report($sformatf("lane %0d: first record of set 2 read in cycle %0d, before the commit in cycle %0d",
                          n, read_cycle[n][FIRST_NEW], commit_cycle[n]));
       end
+      if (!differs[n][stale_group[n]]) begin
+        report($sformatf("lane %0d group %0d: the stale record's gradient would not change the sums",
+                         n, stale_group[n]));
+      end
+    end
+    if (!reset_sets && (late_commits[0] == 0 || late_commits[1] != 0)) begin
+      report($sformatf("commits that waited a cycle: %0d on lane 0, %0d on lane 1, expected 1 and 0",
+                       late_commits[0], late_commits[1]));
+    end
 
+    // every checked group of the reset case would change with the planted set
+    for (int n = 0; n < LANES && reset_sets; n++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!differs[n][g]) begin
+          report($sformatf("lane %0d group %0d: the planted set would not change the sums", n, g));
+        end
+      end
+    end
+
+    for (int n = 0; n < LANES; n++) begin
       // stale counts and bursts
       if (stale_count[n] !== 16'(stale_expected[n])) begin
         report($sformatf("lane %0d stale count %0d, expected %0d", n, stale_count[n], stale_expected[n]));
@@ -448,17 +550,9 @@ module tb_set_swap;
       if (dropped[n] !== 16'd0) begin
         report($sformatf("lane %0d capture writer dropped %0d records", n, dropped[n]));
       end
-      if (!differs[n][stale_group[n]]) begin
-        report($sformatf("lane %0d group %0d: the stale record's gradient would not change the sums",
-                         n, stale_group[n]));
-      end
       if (done_pulses[n] != 1) begin
         report($sformatf("lane %0d bank freed %0d times", n, done_pulses[n]));
       end
-    end
-    if (late_commits[0] == 0 || late_commits[1] != 0) begin
-      report($sformatf("commits that waited a cycle: %0d on lane 0, %0d on lane 1, expected 1 and 0",
-                       late_commits[0], late_commits[1]));
     end
 
     $display("set swap: stale counts %0d %0d (expected %0d %0d), group bursts %0d %0d (expected %0d %0d)",
@@ -466,7 +560,7 @@ module tb_set_swap;
              groups_expected[0], groups_expected[1]);
     $display("set swap: wrong parameters in groups 0 to 2, lane 0: %0d %0d %0d, lane 1: %0d %0d %0d",
              wrong[0][0], wrong[0][1], wrong[0][2], wrong[1][0], wrong[1][1], wrong[1][2]);
-    for (int n = 0; n < LANES; n++) begin
+    for (int n = 0; n < LANES && !reset_sets; n++) begin
       $display("set swap: lane %0d set 2 from cycle %0d, commit in cycle %0d, record %0d read in cycle %0d, record %0d in cycle %0d",
                n, first_write[n], commit_cycle[n], IN_STREAM, read_cycle[n][IN_STREAM], FIRST_NEW,
                read_cycle[n][FIRST_NEW]);
