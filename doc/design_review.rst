@@ -396,8 +396,10 @@ whether the covering test or run has passed, and it is updated from the runs.
      - No fault: as before the change, the previous set is never chosen
        while its number equals the current set's, which is the case after
        the first commit after reset.
-     - ``tests/set_swap/run.sh``
-     - see the run record
+     - ``tests/set_swap/run.sh``, reset case: sets planted before
+       ``crst_n``, records of set 0 after the default set's commit, and a
+       copy that takes the previous set on equal numbers is caught
+     - passed (``tests/set_swap``)
    * - D18
      - The plan's count of records between a commit and the next fold (192)
        ignored the records read before the fold's commit, and the stale
