@@ -268,11 +268,13 @@ whether the covering test or run has passed, and it is updated from the runs.
        then. ``WEIGHT_N_k`` is 0 after reset in the register table. The
        release's copy in the engine behaves the same way.
      - low
-     - None yet. A valid bit a lane, cleared by the core reset and set at the
-       first commit, would hold the status at 0 until then.
-     - a ring read of ``WEIGHT_N_k`` in the first round after ``crst_n``
-       alone; not written
-     - open, listed
+     - A loaded flag a lane, cleared by the core reset and set by the first
+       commit, holds the copy's output at 0 until then. The set register
+       keeps no reset, as datapath registers do.
+     - ``tests/weight_copy/run.sh``: the copy's output must be exactly 0 in
+       four states from each reset to the first commit after it, and a copy
+       without the flag must fail. A ring read is not tested.
+     - passed
    * - D8
      - The paired engines add about 1,100 cells to O4b's, so the band holds
        about 81.3% of its core against the top's 66%. Moving lane 3's writer

@@ -511,8 +511,12 @@ set in parameter order, so the copy shifts the writes in and takes the set at
 the commit, with a write of the commit's own cycle included, as the interface
 allows both in one cycle. The copy costs 960 registers. A status read returns a
 set at most one handshake round old, as before. Like the engine's copy in the
-release, it has no reset, so until the default set is committed after
-``crst_n`` a round can sample an old or undefined set (review finding D7).
+release, the set register has no reset. A loaded flag a lane, cleared by the
+core reset and set by the first commit, holds the copy's output at 0 until
+then, which is the registers' reset value (review finding D7). The flag is
+control state, so the datapath register keeps the project's rule of no reset,
+and a reset of the 120-bit register would cost about as much logic and a
+reset-time opening of its clock gate.
 
 This removes about 440 nets from the east half of the band. Run O4b measured
 it: the demand at the lane groups stayed at about 960 nets, and the overflow

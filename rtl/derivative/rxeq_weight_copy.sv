@@ -55,11 +55,27 @@ module rxeq_weight_copy #(
 
   // A write in the commit's own cycle belongs to the committed set.
   logic [NPARAM*8-1:0] committed;
+  logic [NPARAM*8-1:0] held;
 
   assign committed = stream_valid ? {stream_data, next_weights[NPARAM*8-1:8]} : next_weights;
 
   always_ff @(posedge commit_clk) begin
-    weights <= committed;
+    held <= committed;
   end
+
+  // LOADED FLAG
+  // The set register has no reset, so the flag holds the output at 0 from
+  // reset until the first commit.
+  logic loaded;
+
+  always_ff @(posedge cclk) begin
+    if (rst) begin
+      loaded <= 1'b0;
+    end else if (stream_commit) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  assign weights = held & {(NPARAM*8){loaded}};
 
 endmodule

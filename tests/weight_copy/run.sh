@@ -58,9 +58,10 @@ done
 # PLANTED FAULTS
 # Each copy changes one line and must fail on a wrong weight, not on a
 # build error. The first opens the commit's clock gate on every write. The
-# second leaves out a write that comes with the commit.
+# second leaves out a write that comes with the commit. The third drops the
+# loaded flag, so the set register shows before the first commit.
 plant() {
-    local name=$1 pattern=$2 replacement=$3
+    local name=$1 pattern=$2 replacement=$3 message=${4:-}
     local copy=$build/rxeq_weight_copy.$name.sv
     sed "s/$pattern/$replacement/" "$module" > "$copy"
     if [ "$(diff "$module" "$copy" | grep -c '^<')" -ne 1 ]; then
@@ -71,17 +72,19 @@ plant() {
     simulate "$name" "$copy" 15 1
     status=$?
     if [ $status -eq 0 ] || grep -qs '^WEIGHT COPY PASS$' "$build/$name.log" \
-            || ! grep -qs '^weight copy: FAIL weights' "$build/$name.log"; then
+            || ! grep -qs "^weight copy: FAIL weights .*$message" "$build/$name.log"; then
         echo "weight copy: the copy $name was not caught, see $build/$name.log"
         failed=1
     fi
 }
 
 plant commit_on_write '^    \.en      (stream_commit),$' '    .en      (stream_valid),'
-plant write_with_commit_lost '^    weights <= committed;$' '    weights <= next_weights;'
+plant write_with_commit_lost '^    held <= committed;$' '    held <= next_weights;'
+plant no_loaded_flag '^  assign weights = held & {(NPARAM\*8){loaded}};$' '  assign weights = held;' \
+    'before the first commit after reset'
 
 if [ $failed -ne 0 ]; then
     echo "weight copy: FAILED"
     exit 1
 fi
-echo "weight copy: passed, and both planted faults were caught"
+echo "weight copy: passed, and all three planted faults were caught"

@@ -79,8 +79,8 @@ module weight_copy_tb #(
 
   // SCOREBOARD
   // The sets are rebuilt from the ports in mid-cycle, independently of the
-  // stimulus. The output is unknown from a reset until the first commit
-  // after it takes effect.
+  // stimulus. From a reset until the first commit after it takes effect the
+  // output must read 0, as the status registers do after reset.
   typedef logic [NPARAM*8-1:0] set_t;
 
   logic [7:0] written [$];
@@ -106,6 +106,11 @@ module weight_copy_tb #(
   int         commit_with_write = 0;
   int         back_to_back = 0;
   int         resets_mid_set = 0;
+  int         zero_checks = 0;
+  int         resets_seen = 0;
+  int         resets_checked = 0;
+  bit         in_reset = 1'b0;
+  bit         after_reset = 1'b0;
 
   always @(negedge cclk) begin
     if (rst) begin
@@ -115,7 +120,12 @@ module weight_copy_tb #(
       written.delete();
       pending_set.delete();
       pending_due.delete();
-      known = 1'b0;
+      expected = '0;
+      known = 1'b1;
+      if (!in_reset) begin
+        resets_seen++;
+      end
+      in_reset = 1'b1;
       if (latency_from >= 0) begin
         latencies_cut++;
       end
@@ -123,6 +133,12 @@ module weight_copy_tb #(
       last_write = -1;
       last_commit = -1;
     end else begin
+      if (in_reset) begin
+        after_reset = 1'b1;
+        resets_checked++;
+      end
+      in_reset = 1'b0;
+
       if (wt_valid === 1'b1) begin
         if (written.size() == 0 && last_commit >= 0 && cycle == last_commit + 1) begin
           back_to_back++;
@@ -167,11 +183,17 @@ module weight_copy_tb #(
         expected = pending_set.pop_front();
         void'(pending_due.pop_front());
         known = 1'b1;
+        after_reset = 1'b0;
       end
 
       if (known) begin
         checks++;
-        if (weights !== expected) begin
+        if (after_reset) begin
+          zero_checks++;
+          if (weights !== expected) begin
+            report($sformatf("weights %h before the first commit after reset, expected 0", weights));
+          end
+        end else if (weights !== expected) begin
           report($sformatf("weights %h, expected %h", weights, expected));
         end
       end
@@ -239,6 +261,10 @@ module weight_copy_tb #(
     if (latencies > 0 && (latency_min != LATENCY || latency_max != LATENCY)) begin
       report($sformatf("latency %0d to %0d cycles, expected %0d", latency_min, latency_max, LATENCY));
     end
+    if (resets_seen != RESETS + 1 || resets_checked != RESETS + 1 || zero_checks < (RESETS + 1) * NPARAM) begin
+      report($sformatf("%0d resets, %0d of them checked, %0d cycles checked at 0 after a reset", resets_seen,
+                       resets_checked, zero_checks));
+    end
     if (resets_mid_set != RESETS || back_to_back < 10 || commit_next < 10 || commit_with_write < 10 || gap_zero < 10
         || gap_longest < 10) begin
       report($sformatf("too few cases: %0d resets mid-set, %0d back to back, %0d commits next cycle, %0d with a write, %0d and %0d gaps of 0 and %0d",
@@ -249,6 +275,8 @@ module weight_copy_tb #(
              NPARAM, seed, commits, resets_mid_set, checks);
     $display("weight copy: %0d sets back to back, %0d commits in the cycle after the last write, %0d with it",
              back_to_back, commit_next, commit_with_write);
+    $display("weight copy: %0d cycles read 0 between %0d resets and the first commit after each", zero_checks,
+             resets_checked);
     if (latencies > 0) begin
       $display("weight copy: latency %0d to %0d cycles over %0d new sets", latency_min, latency_max, latencies);
     end
