@@ -24,7 +24,7 @@
     "rtl/derivative/rxeq_bp_group.sv",
     "rtl/derivative/rxeq_bp_triple.sv",
     "rtl/rxeq_bp_slot.sv",
-    "rtl/rxeq_capwr.sv",
+    "rtl/derivative/rxeq_capwr.sv",
     "rtl/rxeq_marker_match.sv",
     "rtl/rxeq_merge.sv",
     "rtl/rxeq_merge_fifo.sv",

@@ -57,6 +57,7 @@ check wbank bash tests/wbank/run.sh
 check stale bash tests/stale/run.sh
 check weight-copy bash tests/weight_copy/run.sh
 check stale-pair bash tests/stale_pair/run.sh
+check capwr-equiv bash tests/equiv/run.sh
 check fourstate bash tests/fourstate/run.sh
 check survivors bash tests/survivors/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function

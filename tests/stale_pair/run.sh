@@ -9,7 +9,7 @@ mkdir -p "$build"
 # FILE LISTS
 fetch=rtl/derivative/rxeq_bp_fetch.sv
 engine="rtl/derivative/rxeq_bp.sv $fetch rtl/derivative/rxeq_bp_group.sv rtl/derivative/rxeq_bp_triple.sv rtl/rxeq_bp_slot.sv"
-capture="rtl/rxeq_capwr.sv rtl/rxeq_sram_cap.sv rtl/rxeq_icg.sv"
+capture="rtl/derivative/rxeq_capwr.sv rtl/rxeq_sram_cap.sv rtl/rxeq_icg.sv"
 models="tb/macros/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_R.sv"
 bench="tb/rxeq_ref_pkg.sv tests/stale_pair/tb_stale_pair.sv"
 
