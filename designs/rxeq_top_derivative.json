@@ -27,7 +27,7 @@
     "rtl/derivative/rxeq_capwr.sv",
     "rtl/rxeq_marker_match.sv",
     "rtl/rxeq_merge.sv",
-    "rtl/rxeq_merge_fifo.sv",
+    "rtl/derivative/rxeq_merge_fifo.sv",
     "rtl/derivative/rxeq_ring_master.sv",
     "rtl/derivative/rxeq_weight_copy.sv",
     "rtl/rxeq_sram_cap.sv",

@@ -489,7 +489,10 @@ Merge
 -----
 
 Each lane has a merge FIFO of 24 words: 8 for idle-cycle and wander differences
-and 16 for drift between lane rates. At start, each lane's FIFO begins with that
+and 16 for drift between lane rates. In the 1.7:1 derivative it has 19 words: 3
+for idle-cycle differences and 16 for either wander or drift, because lanes
+that share one rate only wander, and lanes at distinct static rates, as in
+simulation, wander by well under a word. At start, each lane's FIFO begins with that
 lane's next word that matches the marker, so the four FIFOs start on one pattern period and not in
 one common cycle. A pop takes one word from every FIFO when all four hold one,
 and the words go out on ``dec_data`` with ``dec_valid`` one cycle later. Every

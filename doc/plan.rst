@@ -843,6 +843,16 @@ unused. It lets the ppm simulation run lanes at distinct static offsets for
 under 40,000 cycles without a merge restart. A longer run at such offsets
 overflows the leading lane's FIFO, and the merge restarts as specified.
 
+The derivative's FIFOs hold 19 words. Wander and drift do not meet in one run
+that must avoid a restart. In the field the lanes wander against each other at
+one long-term rate and do not drift. The ppm simulation sets distinct static
+offsets, and its wander of 20 ppm a lane moves a lane by well under a word. One
+share of 16 words then serves either case, and the depth is 2 + 1 + max(5, 16)
+= 19 words. The ppm simulation's drift run on the derivative's RTL
+(``tests/ppm/run.sh`` with the derivative's design description) passes. It
+measured a largest fill of 16 words, on the lane at +200 ppm in cycle 37,390,
+whose wait grew from 25 to 40 cycles. The same run with 16-word FIFOs fails.
+
 Engine throughput
 ~~~~~~~~~~~~~~~~~
 

@@ -53,6 +53,7 @@ background function-top signoff run signoff/rxeq_top.toml -j 4 --only lock,desig
 function_job=$!
 
 check ppm bash tests/ppm/run.sh
+check ppm-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/ppm/run.sh
 check wbank bash tests/wbank/run.sh
 check stale bash tests/stale/run.sh
 check weight-copy bash tests/weight_copy/run.sh
