@@ -683,6 +683,66 @@ stream where two lanes' streams meet at the engine's flanks, but across lane
 One accumulate stream for four lanes would also make the lanes' bursts wait
 for each other, which the interface excludes.
 
+Smaller top
+~~~~~~~~~~~
+
+Three changes take registers out of the derivative's top without a change at
+its ports. Each changed module is a copy in ``rtl/derivative/``, so the release
+keeps its own files.
+
+* The merge FIFOs hold 19 words instead of 24 (section Merge FIFO depth).
+* The capture writer drives both banks' data pins from one write data
+  register. The release has one a bank, and both load ``cap_data`` in every
+  cycle. A sequential equivalence check proves the two writers alike at every
+  port and macro pin from the fourth cycle after a reset.
+* The weight copy gains its loaded flag (D7), one register a lane.
+
+Synthesis of the derivative's top (``make DERIVATIVE=1 top-synth``) gave
+these figures, each change alone and all three, against run O6. The registers
+follow the RTL exactly. The cells do not: the shared write data register
+removes 256 registers but 1,214 cells, because synthesis restructures logic
+far from the change. The area is the firmer figure.
+
+.. list-table:: Top at synthesis
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - registers
+     - area (um2)
+     - estimated miss of ``cclk``
+   * - O6
+     - 76,411
+     - 20,610
+     - 59,423
+     - 17 ps
+   * - 19-word FIFOs alone
+     - 75,218
+     - 19,750
+     - 59,133
+     - 17 ps
+   * - shared write data alone
+     - 75,197
+     - 20,354
+     - 59,288
+     - 59 ps
+   * - loaded flag alone
+     - 76,491
+     - 20,614
+     - 59,423
+     - 75 ps
+   * - all three
+     - 74,448
+     - 19,498
+     - 59,019
+     - 61 ps
+
+The 404 um2 saved are about a seventh of the 2,900 um2 that the band would have
+to give up to meet the area goal at the release's density. The estimated miss
+of ``cclk`` is synthesis's estimate of the layout. In every row its worst path
+lies in an engine, which none of the changes touches, so its spread is the
+same restructuring. Layout has not yet been run on the changed RTL.
+
 Derivations
 -----------
 
