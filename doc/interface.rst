@@ -489,7 +489,11 @@ Merge
 -----
 
 Each lane has a merge FIFO of 24 words: 8 for idle-cycle and wander differences
-and 16 for drift between lane rates. At start, each lane's FIFO begins with that
+and 16 for drift between lane rates. In the 1.7:1 derivative it has 20 words: 2
+for idle-cycle differences, 1 from write to pop, 1 for a deskew that is a word
+off, and 16 for either wander or drift, because lanes that share one rate only
+wander, and lanes at distinct static rates, as in simulation, wander by well
+under a word. At start, each lane's FIFO begins with that
 lane's next word that matches the marker, so the four FIFOs start on one pattern period and not in
 one common cycle. The start reaches the FIFOs seven cycles after the valid
 word that follows the marker word of the last lane to lock in step 4. Every

@@ -511,8 +511,12 @@ set in parameter order, so the copy shifts the writes in and takes the set at
 the commit, with a write of the commit's own cycle included, as the interface
 allows both in one cycle. The copy costs 960 registers. A status read returns a
 set at most one handshake round old, as before. Like the engine's copy in the
-release, it has no reset, so until the default set is committed after
-``crst_n`` a round can sample an old or undefined set (review finding D7).
+release, the set register has no reset. A loaded flag a lane, cleared by the
+core reset and set by the first commit, holds the copy's output at 0 until
+then, which is the registers' reset value (review finding D7). The flag is
+control state, so the datapath register keeps the project's rule of no reset,
+and a reset of the 120-bit register would cost about as much logic and a
+reset-time opening of its clock gate.
 
 This removes about 440 nets from the east half of the band. Run O4b measured
 it: the demand at the lane groups stayed at about 960 nets, and the overflow
@@ -990,6 +994,17 @@ In the field the lanes share one long-term rate and the drift share stays
 unused. It lets the ppm simulation run lanes at distinct static offsets for
 under 40,000 cycles without a merge restart. A longer run at such offsets
 overflows the leading lane's FIFO, and the merge restarts as specified.
+
+The derivative's FIFOs hold 20 words. Wander and drift do not meet in one run
+that must avoid a restart. In the field the lanes wander against each other at
+one long-term rate and do not drift. The ppm simulation sets distinct static
+offsets, and its wander of 20 ppm a lane moves a lane by well under a word. One
+share of 16 words then serves either case. A measured lead of 33 is loaded as
+32, so a lane can start a word deeper than its true lead (D14), and the depth
+is 2 + 1 + 1 + max(5, 16) = 20 words. The ppm simulation's drift run on the derivative's RTL
+(``tests/ppm/run.sh`` with the derivative's design description) passes. It
+measured a largest fill of 16 words, on the lane at +200 ppm in cycle 37,390,
+whose wait grew from 25 to 40 cycles. The same run with 16-word FIFOs fails.
 
 Engine throughput
 ~~~~~~~~~~~~~~~~~

@@ -53,12 +53,14 @@ background function-top signoff run signoff/rxeq_top.toml -j 4 --only lock,desig
 function_job=$!
 
 check ppm bash tests/ppm/run.sh
+check ppm-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/ppm/run.sh
 check wbank bash tests/wbank/run.sh
 check stale bash tests/stale/run.sh
 check weight-copy bash tests/weight_copy/run.sh
 check stale-pair bash tests/stale_pair/run.sh
 check set-swap bash tests/set_swap/run.sh
 check merge-start bash tests/merge_start/run.sh
+check capwr-equiv bash tests/equiv/run.sh
 check fourstate bash tests/fourstate/run.sh
 check survivors bash tests/survivors/run.sh
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
