@@ -52,7 +52,9 @@ cd "$(dirname "$0")/.."
 for tool in gatesyn eqcheck python3; do
     command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-[ -f designs/$level.json ] || fail "no design description designs/$level.json"
+# A variant of a level (the derivative's top) names its own design description.
+description=${DESCRIPTION:-designs/$level.json}
+[ -f "$description" ] || fail "no design description $description"
 [ -d "$stages" ] || fail "no synthesis stages in $stages (synthesize with -stages)"
 
 threads=${THREADS:-4}
@@ -65,7 +67,7 @@ slow_libs=${SLOW_LIBS:-$(ls $platform/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO
 # boxes of the reference. The others are library cells, with the platform's
 # Liberty view.
 read_design() {
-    python3 - "designs/$level.json" "$1" <<'EOF'
+    python3 - "$description" "$1" <<'EOF'
 import json
 import re
 import sys
@@ -84,7 +86,7 @@ values = {
 print(" ".join(values[sys.argv[2]]))
 EOF
 }
-top=$(read_design top) || fail "cannot read designs/$level.json"
+top=$(read_design top) || fail "cannot read $description"
 files=$(read_design files)
 clocks=$(read_design clocks)
 boxes=$(read_design boxes)

@@ -128,7 +128,8 @@ endef
 define equivalence
 	@echo "equivalence of $($1_DESIGN)"
 	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SLOW_LIBS="$(SLOW_LIBS)" \
-	    PARAMETERS="$($1_PARAMETERS)" tools/eqcheck.sh $($1_DESIGN) \
+	    PARAMETERS="$($1_PARAMETERS)" DESCRIPTION=designs/$(or $($1_VARIANT),$($1_DESIGN)).json \
+	    tools/eqcheck.sh $($1_DESIGN) \
 	    $($1_FINAL)/$($1_DESIGN).v $($1_DIR)/eqcheck $2
 endef
 

@@ -8,6 +8,7 @@ REGISTER = re.compile(r"^\s*\\\$(dff|adff)\s*#\((.*?)\)\s*(\S+)\s*\((.*?)\);\n",
 PARAMETER = re.compile(r"\.(\w+)\(([^()]*)\)")
 CONNECTION = re.compile(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)")
 TERM = re.compile(r"\s*(\\\S+(?=\s|$)|[A-Za-z_][\w$]*)\s*(?:\[(\d+)(?::(\d+))?\])?\s*|\s*(\d+)'([hbd])([0-9a-fA-FxXzZ]+)\s*")
+REPLICATION = re.compile(r"\s*(\d+)\s*\{(.*)\}\s*", re.S)
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 RESET_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
 
@@ -38,14 +39,34 @@ def constant_bits(width, base, digits):
     return ["1'b%d" % ((value >> bit) & 1) for bit in range(width)]
 
 
+def top_level_parts(text):
+    """Comma-separated parts of a concatenation, with nested braces kept whole."""
+    parts = [""]
+    depth = 0
+    for character in text:
+        if character == "," and depth == 0:
+            parts.append("")
+            continue
+        depth += {"{": 1, "}": -1}.get(character, 0)
+        parts[-1] += character
+    return parts
+
+
 def split_bits(expression, widths):
     """Bits of an expression, least significant first, as (name, index) or a constant."""
     expression = expression.strip()
     parts = [expression]
     if expression.startswith("{"):
-        parts = [part for part in expression[1:-1].split(",")]
+        parts = top_level_parts(expression[1:-1])
     bits = []
     for part in reversed(parts):
+        if part.strip().startswith("{"):
+            bits += split_bits(part, widths)
+            continue
+        repeated = REPLICATION.fullmatch(part)
+        if repeated:
+            bits += split_bits("{" + repeated.group(2) + "}", widths) * int(repeated.group(1))
+            continue
         found = TERM.fullmatch(part)
         if not found:
             sys.exit(f"pair: cannot read '{part.strip()}'")
