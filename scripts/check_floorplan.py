@@ -49,7 +49,10 @@ TARGETS = {
         # registers carry their unit in their names, so the rule is held on them.
         "strip_units": {
             "west": None,
-            "east": re.compile(r"^(u_ring_master|(u_align\.|u_merge\.|u_train\.)?g_lane\[3\])\."),
+            # Status registers on their way to the ring master (the top's
+            # *_status stages and the engines' stale-count copies) end there too.
+            "east": re.compile(r"^(u_ring_master|(u_align\.|u_merge\.|u_train\.)?g_lane\[3\])\."
+                               r"|^\w+_status\[\d+\]\$|^u_train\.g_engine\[\d\]\.u_bp\.u_fetch\.stale_count\["),
         },
         "macros": {"fakeram_256x64": 8, "fakeregfile_64x64": 4},
         "edges": {
