@@ -571,7 +571,13 @@ commits the engine reads at least 16U - 20 of the lane's records, 172 at the
 smallest U of 12, because only the group that follows a fold and the four
 records behind it in the engine's pipeline can be read before that fold's
 commit. Every record of set s is therefore read before set s + 2 is committed,
-while s is still the current or the previous set. The discard and STALE_N are
+while s is still the current or the previous set. In the derivative the new
+set streams into the register of the previous set, from the fold that makes
+set s + 2, and the commit swaps it with the current set. Every record of set s
+is read before that fold, and from the stream's first write until the commit a
+record of set s is discarded and counted as stale. After ``crst_n`` the
+previous set is never chosen while its number equals the current set's, so
+the register's contents from before the reset are never used. The discard and STALE_N are
 checked by the engine's own test (``tests/stale/run.sh``), which drives the
 weight sets directly, and the testbench checks that STALE_N stays 0.
 
@@ -670,7 +676,9 @@ returns 0.
 Controls reach ``cclk`` as one held bus through a four-phase request and
 acknowledge handshake that runs continuously. Each round loads the ``cclk`` copy
 and samples the status values back, so a write takes effect, and a status value
-is at most one round old, within 40 ``rgclk`` cycles.
+is at most one round old, within 40 ``rgclk`` cycles. In the 1.7:1 derivative
+``WEIGHT_N_k`` reads 0 from ``crst_n`` until the lane's first commit after it,
+and ``rgrst_n`` alone does not change what it reads.
 
 .. list-table:: Top registers (node 4)
    :header-rows: 1
