@@ -349,8 +349,10 @@ $(HANDOFF)/budgets.rst: $(HANDOFF_SDC) scripts/handoff.py
 # The integration notes include these tables. Refresh them from a new build.
 INTEGRATION_TABLES := pins clocks chains budgets
 .PHONY: integration-doc
+# The derivative's tables go beside the release's, under names of their own.
+INTEGRATION_PREFIX := $(if $(filter 1,$(DERIVATIVE)),integration_derivative_,integration_)
 integration-doc: $(foreach table,$(INTEGRATION_TABLES),$(HANDOFF)/$(table).rst)
-	$(foreach table,$(INTEGRATION_TABLES),cp $(HANDOFF)/$(table).rst doc/integration_$(table).rst &&) true
+	$(foreach table,$(INTEGRATION_TABLES),cp $(HANDOFF)/$(table).rst doc/$(INTEGRATION_PREFIX)$(table).rst &&) true
 
 # MODEL CHECK
 # Every port's setup and hold slack through the timing model against the flat

@@ -357,3 +357,89 @@ What is frozen
        (*Plan of muharraq-rxeq*, section Outline and utilization)
    * - timing model, insertion and the budgets as numbers
      - from run T8; open until the top signs off as a whole
+
+Derivative at 1.7:1
+-------------------
+
+``make DERIVATIVE=1 handoff`` writes the same views for the derivative's top
+into ``build/derivative/handoff``. Its ports, registers, clocks, modes and
+budgets are those above, and the partitions are the release's. The figures
+in this section come from our run of ``make DERIVATIVE=1 handoff
+check-model check-model-planted trial-instance`` (run H3) on the routed build
+of run O7e, and ``make DERIVATIVE=1 integration-doc`` copies its tables into
+``integration_derivative_pins.rst``, ``integration_derivative_clocks.rst``,
+``integration_derivative_chains.rst`` and ``integration_derivative_budgets.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative (run O7e)
+   * - die
+     - 395.28 x 238.95 um, 1.654:1, 94,452 um2
+   * - partitions
+     - in one row along the south edge as in the release, and a strip of
+       25.488 um east of ``u_lane3``
+   * - pins
+     - on the same edges and layers as the release's, the ring and scan
+       ports at the east edge beside the strip
+   * - supply
+     - ``VDD`` and ``VSS`` on M8 straps, feed points every 43.2 um from
+       x = 16.2 um as in the release
+   * - ``cclk`` insertion, slow corner
+     - 334.6 to 452.5 ps over 49,468 leaves
+
+.. include:: integration_derivative_pins.rst
+
+Its clock insertion and the budgets as numbers, which count from the
+derivative's own mean clock arrival, are these:
+
+.. include:: integration_derivative_clocks.rst
+
+.. include:: integration_derivative_budgets.rst
+
+The timing model matched the flat block at every port in both modes at the
+three corners, within 3.1 ps (largest at ``scan_out[2]`` in shift at the
+typical corner), and the planted model missed at ``lane0_data[0]`` by 12.1 ps,
+as it must.
+
+The trial instance met every boundary path but one group. At the slow corner
+in ``func`` 32 of lane 3's decision outputs miss by up to 37.4 ps
+(``dec_data[125]``) once the trial's ``BUFx4_ASAP7_75t_R`` load is added to the
+block's clock-to-output, while the block itself meets the 320 ps output delay
+at that port with 26.7 ps to spare. Lane 3's head-word register stands in the
+east strip with the lane's merge FIFO, about 60 um from its pins. Until it is
+moved beside them, the chip must take lane 3's decisions into a register at
+the north edge with no buffer ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - slow
+     - -37.4 ps at ``dec_data[125]`` (32 ports below zero)
+     - +83.8 ps at ``ring_in_data[6]``
+   * - ``func``
+     - typical
+     - +77.7 ps at ``dec_data[125]``
+     - +47.2 ps at ``ring_in_data[6]``
+   * - ``func``
+     - fast
+     - +145.0 ps at ``dec_data[125]``
+     - +27.0 ps at ``ring_in_data[6]``
+   * - ``shift``
+     - slow
+     - +3734.6 ps at ``scan_out[4]``
+     - +83.8 ps at ``ring_in_data[6]``
+   * - ``shift``
+     - typical
+     - +4123.4 ps at ``scan_out[4]``
+     - +47.2 ps at ``ring_in_data[6]``
+   * - ``shift``
+     - fast
+     - +4343.7 ps at ``scan_out[4]``
+     - +27.0 ps at ``ring_in_data[6]``
