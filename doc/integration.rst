@@ -407,7 +407,8 @@ The trial instance met every boundary path but one group. At the slow corner
 in ``func`` 32 of lane 3's decision outputs miss by up to 37.4 ps
 (``dec_data[125]``) once the trial's ``BUFx4_ASAP7_75t_R`` load is added to the
 block's clock-to-output, while the block itself meets the 320 ps output delay
-at that port with 26.7 ps to spare. Lane 3's head-word register stands in the
+at that port with 26.7 ps to spare against its reference register, and 5.1 ps
+under the budget as a number. Lane 3's head-word register stands in the
 east strip with the lane's merge FIFO, about 60 um from its pins. Until it is
 moved beside them, the chip must take lane 3's decisions into a register at
 the north edge with no buffer ahead of it.
