@@ -288,7 +288,9 @@ whether the covering test or run has passed, and it is updated from the runs.
      - not met at the goal's area: O5b's band at 82.2% (82.5% by the
        utilization check), and its repair found no room. O6 on 101,001 um2
        places the band at 69.8% and routes, and the utilization check gives
-       70.6% against 66% within a point
+       70.6% against 66% within a point. Met at the goal by O7e (94,452 um2):
+       the band at 73.6% routes and repairs, and the utilization over band and
+       strips is 66.97%
    * - D9
      - The capture writer sits in its group's channel, behind the inner bank
        and the weight bank from the engine's side, so each lane's read stream
@@ -362,7 +364,8 @@ whether the covering test or run has passed, and it is updated from the runs.
      - The merge FIFO holds 20 words: 2 for idle-cycle differences, 1 from
        write to pop, 1 for the deskew's rounding and 16 of drift.
      - the testbench's drift run on the derivative (``tests/ppm/run.sh``)
-     - see the run record
+     - passed: the drift run's largest fill is 16 of 20 words, at cycle
+       37,390 on the lane at +200 ppm, and a planted 16-word FIFO fails
    * - D15
      - Lane 3's merge FIFO and alignment detector work on ``u_lane3``'s
        ``dec_*`` and ``dsk_*`` pins at the west end of its north edge and on
@@ -388,7 +391,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        would hold the same cells at about 77%. The row count is 237 rows of
        cells.
      - ``scripts/check_floorplan.py`` on the placed O7 runs
-     - see the run record
+     - measured: O7e places the band at 73.6%
    * - D17
      - With the engine's staging gone, the default set streams into the
        previous-set register after ``crst_n`` and the commit swaps the two,
@@ -414,7 +417,7 @@ whether the covering test or run has passed, and it is updated from the runs.
        most 132 waiting. The interface states the derivative's rule.
      - ``tests/set_swap/run.sh`` (a record of the previous set during a
        stream is discarded and counted); ``tests/stale_pair/run.sh``
-     - see the run record
+     - passed
    * - D19
      - The reset domain of the weight copy's flag was not stated. If
        ``rgrst_n`` cleared it, ``WEIGHT_N_k`` would read 0 indefinitely after

@@ -445,8 +445,10 @@ Release 1.1 stands on a 1.50 to 1 die. The chip's slot for the block is about
 pin edges and layer plan. It was first tried on 397.440 x 235.440 um (1.69 to
 1, 93,573 um2, the release's area), with a band 61.56 um tall and a strip
 22.464 um wide east of the partition row. The sections below show why that
-band cannot hold the top. The derivative now stands on 414.720 x 243.540 um
-(1.70 to 1, 101,001 um2), with a band of 69.66 um and a strip of 39.744 um.
+band cannot hold the top. The derivative then stood on 414.720 x 243.540 um
+(1.70 to 1, 101,001 um2, run O6), and after the recovery of section Area
+recovery it stands on 395.280 x 238.950 um (1.654 to 1, 94,452 um2, run O7e),
+with a band of 65.07 um and an east strip of 25.488 um.
 ``make DERIVATIVE=1`` builds it from its own design description, layout
 settings and sign-off configuration in a build folder of its own, and the
 release stays the default.
@@ -668,9 +670,10 @@ found no unit of that size that the function lets go. Run O6 built that die,
 414.72 x 243.54 um (101,001 um2), with a band of 69.66 um: it routes with no
 router violation, and its sign-off passes every check of layout, timing,
 grid, equivalence, coverage and the testbench (setup +5.62 ps, hold +9.98 ps,
-static drop 1.53%). It is the derivative that ``make DERIVATIVE=1`` builds.
-Its area is 6.9% over the goal, which was set from the 1.50:1 outline, and
-the testbench catches 24 of 30 mutants on its draw against the bar of 26. The
+static drop 1.53%). Its area is 6.9% over the goal, and the testbench
+catches 24 of 30 mutants on its draw against the bar of 26. The goal is the
+specification's utilization applied to the design and holds at any aspect
+ratio, so section Area recovery takes the area back. The
 interface's Training section will say that each engine takes
 full banks from its two lanes in turn and processes one record every 8 cycles,
 and its bound on unread records of an old set will be worked out again for
@@ -804,6 +807,14 @@ master and lane 3.
      - about 53%
    * - top over band, south strip and east strip
      - about 66.8%
+
+Run O7e built this floorplan with all the recoveries. Its band holds 73.6%,
+the east strip 51.6% and the top 67.0% over all three regions (66.97% by the
+utilization check), and it routes with no router violation. Its sign-off
+passes every check but the mutants on the derivative's own draw (24 of 30
+against 26, listed) and the area goal's pending row, which was removed once
+the goal was met: setup +13.7 ps, hold +9.2 ps, static drop 1.90%
+(*Area recovery at the goal* in the run records).
 
 The strip's figure includes lane 3's units, which O7c placed there already,
 so only the three RTL recoveries lower the band. It stays about three points

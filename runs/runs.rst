@@ -320,6 +320,62 @@ the record names sign-off). Hold is the worst over both corners.
      - 76,411
      - 69.8% over the band
      - :doc:`band_demand`
+   * - O7a
+     - ``rxeq_top``, 1.658:1
+     - placement
+     - placed only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 76,411
+     - 78.4% over the band, 68.3% in all
+     - :doc:`area_recovery`
+   * - O7b
+     - ``rxeq_top``, 1.658:1
+     - placement
+     - placed only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 76,411
+     - 75.9% over the band, 68.7% in all
+     - :doc:`area_recovery`
+   * - O7c
+     - ``rxeq_top``, 1.654:1
+     - routed
+     - -17.3
+     - -195.9
+     - +10.1
+     - 0
+     - 0
+     - 76,411
+     - 75.4% over the band, 68.7% in all
+     - :doc:`area_recovery`
+   * - O7d
+     - ``rxeq_top``, 1.654:1
+     - routed
+     - +0.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 75,338
+     - 74.6% over the band, 68.1% in all
+     - :doc:`area_recovery`
+   * - O7e
+     - ``rxeq_top``, 1.654:1
+     - routed, full sign-off, ``SIGNOFF FAIL`` (goals: the area row still
+       listed; mutants open, listed); goals pass once the row is removed
+     - +13.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0
+     - 75,129
+     - 73.6% over the band, 67.0% in all
+     - :doc:`area_recovery`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
