@@ -208,4 +208,8 @@ because lane 3's head-word register stands in the strip. A run that left
 that register free (O7f, not kept) moved it only part of the way: the block's
 slack at those ports rose from 26.7 to 49.1 ps at the reference register, the
 trial still missed by 24.7 ps, and two registers of other units were
-legalized into the strip, which the floorplan check fails.
+legalized into the strip, which the floorplan check fails. A second run that
+put the register into lane 3's band region (O7g, placed only, not kept) left
+it about 80 um from its pins and the top at 67.2%, outside the utilization
+window of 66% within a point. The decision outputs' timing to the chip needs
+the head-word registers placed at the pins by script, which is the next step.
