@@ -59,7 +59,8 @@ done
 # Each copy changes one line and must fail on a wrong weight, not on a
 # build error. The first opens the commit's clock gate on every write. The
 # second leaves out a write that comes with the commit. The third drops the
-# loaded flag, so the set register shows before the first commit.
+# loaded flag, so the set register shows before the first commit, and the
+# fourth sets the flag in a cycle without a commit, which has the same effect.
 plant() {
     local name=$1 pattern=$2 replacement=$3 message=${4:-}
     local copy=$build/rxeq_weight_copy.$name.sv
@@ -82,9 +83,11 @@ plant commit_on_write '^    \.en      (stream_commit),$' '    .en      (stream_v
 plant write_with_commit_lost '^    held <= committed;$' '    held <= next_weights;'
 plant no_loaded_flag '^  assign weights = held & {(NPARAM\*8){loaded}};$' '  assign weights = held;' \
     'before the first commit after reset'
+plant loaded_without_commit '^    end else if (stream_commit) begin$' '    end else if (!stream_commit) begin' \
+    'before the first commit after reset'
 
 if [ $failed -ne 0 ]; then
     echo "weight copy: FAILED"
     exit 1
 fi
-echo "weight copy: passed, and all three planted faults were caught"
+echo "weight copy: passed, and all four planted faults were caught"
