@@ -64,6 +64,7 @@ check merge-start bash tests/merge_start/run.sh
 check capwr-equiv bash tests/equiv/run.sh
 check fourstate bash tests/fourstate/run.sh
 check survivors bash tests/survivors/run.sh
+check survivors-derivative bash tests/survivors/run.sh derivative
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
 
 # FLOW AT FULL SIZE

@@ -1,12 +1,13 @@
 """Compare the port traces of the committed RTL with those of each mutant.
 
-usage: python3 tests/survivors/compare.py BUILD_DIR
+usage: python3 tests/survivors/compare.py BUILD_DIR [release|derivative]
 
 A trace line is "c TIME DEC_VALID DEC_DATA SCAN_OUT" at a rising cclk edge or
 "g TIME RING_OUT_VALID RING_OUT_DATA" at a rising rgclk edge. Two traces are
 the same when every line is equal, unknown bits included. The expectation of
 each mutant is the analysis in README.rst; a run that is missing, crashed or
-ended without a bench verdict fails the check.
+ended without a bench verdict fails the check. A mutant whose traces differ
+only at rgclk edges, with the bench passing in every run, is "ring only".
 """
 
 import os
@@ -14,12 +15,20 @@ import sys
 
 RUNS = 12
 EXPECTED = {
-    "lane_token_reset": "same",
-    "lane_crst_stage": "same",
-    "lane_attach": "same",
-    "eb_overflow_late": "same",
-    "align_delay_command": "same",
-    "control_attach_both": "differs",
+    "release": {
+        "lane_token_reset": "same",
+        "lane_crst_stage": "same",
+        "lane_attach": "same",
+        "eb_overflow_late": "same",
+        "align_delay_command": "same",
+        "control_attach_both": "differs",
+    },
+    "derivative": {
+        "lane_status_load": "ring only",
+        "acc_fold_reset": "same",
+        "control_status_frozen": "differs",
+        "control_fold_lost": "differs",
+    },
 }
 
 
@@ -62,7 +71,11 @@ def difference(clean, other):
 
 
 def main():
+    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] not in EXPECTED):
+        print(__doc__, file=sys.stderr)
+        return 2
     build = sys.argv[1]
+    expectations = EXPECTED[sys.argv[2] if len(sys.argv) == 3 else "release"]
     failed = False
     clean = {}
     for number in range(1, RUNS + 1):
@@ -78,8 +91,8 @@ def main():
             failed = True
     if failed:
         return 1
-    print(f"{'mutant':22} {'runs same':>9} {'differ':>6} {'lines':>6} {'valid':>6} {'ring':>5}  bench  expected  result")
-    for variant, expected in EXPECTED.items():
+    print(f"{'mutant':22} {'runs same':>9} {'differ':>6} {'lines':>6} {'valid':>6} {'ring':>5}  bench  {'expected':9}  result")
+    for variant, expected in expectations.items():
         same = differ = lines = valid = ring = 0
         benches = set()
         broken = []
@@ -102,17 +115,22 @@ def main():
                 lines += d_lines + abs(len(clean[number]) - len(other))
                 valid += d_valid
                 ring += d_ring
-        found = "same" if differ == 0 else "differs"
+        if differ == 0:
+            found = "same"
+        elif lines == ring and benches == {"PASS"}:
+            found = "ring only"
+        else:
+            found = "differs"
         ok = not broken and same + differ == RUNS and found == expected
         failed |= not ok
         print(f"{variant:22} {same:9} {differ:6} {lines:6} {valid:6} {ring:5}  {'/'.join(sorted(benches)):5}  "
-              f"{expected:8}  {'as expected' if ok else 'FAIL'}")
+              f"{expected:9}  {'as expected' if ok else 'FAIL'}")
         for line in broken:
             print(f"    {variant} {line}")
     if failed:
         print("survivors: FAIL")
         return 1
-    print("survivors: PASS, the five mutants leave every output unchanged in all twelve runs and the control changes them")
+    print("survivors: PASS, every mutant and control as expected in all twelve runs")
     return 0
 
 

@@ -1,13 +1,13 @@
-"""Write RTL copies that carry the mutants which survived the release runs.
+"""Write RTL copies that carry the mutants which survived the sign-off runs.
 
 Each copy changes one instance, the one that the sign-off run named, and
 leaves every other instance on the committed RTL. A mutated module is written
 under a new name (suffix _m) and its parent copy instantiates it there only.
 Every edit must find its text exactly once, or the script stops with an error.
 
-usage: python3 tests/survivors/mutate.py BUILD_DIR
-writes BUILD_DIR/<mutant>/*.sv and BUILD_DIR/<mutant>.f for each mutant and
-BUILD_DIR/clean.f for the committed RTL.
+usage: python3 tests/survivors/mutate.py BUILD_DIR [release|derivative]
+writes BUILD_DIR/<mutant>/*.sv and BUILD_DIR/<mutant>.f for each mutant of the
+set (release if not given) and BUILD_DIR/clean.f for the committed RTL.
 """
 
 import json
@@ -45,9 +45,25 @@ def rename(text, module, what):
     return edit(text, f"module {module} ", f"module {module}_m ", what)
 
 
-def top_with(lane):
+def top_with(lane, top="rxeq_top.sv"):
     """rxeq_top with one partition instance built from rxeq_lane_m."""
-    return edit(read("rxeq_top.sv"), f"  rxeq_lane {lane} (", f"  rxeq_lane_m {lane} (", f"rxeq_top {lane}")
+    return edit(read(top), f"  rxeq_lane {lane} (", f"  rxeq_lane_m {lane} (", f"rxeq_top {lane}")
+
+
+def first_instance_only(text, start, mutated, condition, what):
+    """Splits the instance that begins with start, inside a generate loop, into
+    a copy of the mutated module where condition holds and the committed one
+    elsewhere."""
+    if text.count(start) != 1:
+        raise EditError(f"{what}: the instance is found {text.count(start)} times, not once")
+    first = text.index(start)
+    last = text.index("    );\n", first) + len("    );\n")
+    instance = text[first:last]
+    module = start.split()[0]
+    indented = "".join("  " + line + "\n" for line in instance.splitlines())
+    both = (f"    if ({condition}) begin : g_mutant\n" + indented.replace(module + " ", mutated + " ", 1)
+            + "    end else begin : g_clean\n" + indented + "    end\n")
+    return text[:first] + both + text[last:]
 
 
 def lane_token_reset():
@@ -121,6 +137,44 @@ def align_delay_command():
     return {"rxeq_align_detect_m.sv": detect, "rxeq_align.sv": align}
 
 
+def lane_status_load(frozen=False):
+    # derivative, lane 2: the status handshake loads held_status on every
+    # cclk cycle; with frozen, never (the comparison's control)
+    what = "status load"
+    xfer = rename(read("rxeq_cfg_xfer.sv"), "rxeq_cfg_xfer", what)
+    xfer = edit(xfer, "    if (load) begin\n      held_status <= c_status;",
+                f"    if (1'b{0 if frozen else 1}) begin\n      held_status <= c_status;", what)
+    regs = rename(read("rxeq_lane_regs.sv"), "rxeq_lane_regs", what)
+    regs = edit(regs, "  rxeq_cfg_xfer #(", "  rxeq_cfg_xfer_m #(", what)
+    lane = rename(read("rxeq_lane.sv"), "rxeq_lane", what)
+    lane = edit(lane, "  rxeq_lane_regs u_regs (", "  rxeq_lane_regs_m u_regs (", what)
+    return {"rxeq_cfg_xfer_m.sv": xfer, "rxeq_lane_regs_m.sv": regs, "rxeq_lane_m.sv": lane,
+            "rxeq_top.sv": top_with("u_lane2", "derivative/rxeq_top.sv")}
+
+
+def acc_fold_reset(lost=False):
+    # derivative, engine 0: acc_fold of both lanes without its reset; with
+    # lost, acc_fold never set, so no fold is requested (the comparison's control)
+    what = "acc_fold reset"
+    group = rename(read("derivative/rxeq_bp_group.sv"), "rxeq_bp_group", what)
+    if lost:
+        group = edit(group, "        acc_fold[lane] <= burst_end && fold_now;\n",
+                     "        acc_fold[lane] <= 1'b0;\n", what)
+    else:
+        group = edit(group,
+                     "        acc_valid[lane] <= 1'b0;\n        acc_fold[lane] <= 1'b0;\n      end else begin\n"
+                     "        acc_valid[lane] <= issuing;\n        acc_fold[lane] <= burst_end && fold_now;\n      end\n",
+                     "        acc_valid[lane] <= 1'b0;\n      end else begin\n"
+                     "        acc_valid[lane] <= issuing;\n      end\n      acc_fold[lane] <= burst_end && fold_now;\n",
+                     what)
+    engine = rename(read("derivative/rxeq_bp.sv"), "rxeq_bp", what)
+    engine = edit(engine, "  rxeq_bp_group #(", "  rxeq_bp_group_m #(", what)
+    train = first_instance_only(read("derivative/rxeq_train.sv"),
+                                "    rxeq_bp #(.HIDDEN(HIDDEN), .ACC_W(ACC_W)) u_bp (\n", "rxeq_bp_m", "engine == 0",
+                                what)
+    return {"rxeq_bp_group_m.sv": group, "rxeq_bp_m.sv": engine, "rxeq_train.sv": train}
+
+
 MUTANTS = {
     "lane_token_reset": lane_token_reset,
     "lane_crst_stage": lane_crst_stage,
@@ -130,9 +184,21 @@ MUTANTS = {
     "control_attach_both": lambda: lane_attach(both=True),
 }
 
+DERIVATIVE_MUTANTS = {
+    "lane_status_load": lane_status_load,
+    "acc_fold_reset": acc_fold_reset,
+    "control_status_frozen": lambda: lane_status_load(frozen=True),
+    "control_fold_lost": lambda: acc_fold_reset(lost=True),
+}
 
-def file_list(replaced, folder):
-    with open("designs/rxeq_top.json") as f:
+SETS = {
+    "release": ("designs/rxeq_top.json", MUTANTS),
+    "derivative": ("designs/rxeq_top_derivative.json", DERIVATIVE_MUTANTS),
+}
+
+
+def file_list(replaced, folder, design_file):
+    with open(design_file) as f:
         design = json.load(f)["files"]
     lines = []
     for path in design:
@@ -145,14 +211,15 @@ def file_list(replaced, folder):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] not in SETS):
         print(__doc__, file=sys.stderr)
         return 2
     build = sys.argv[1]
+    design_file, mutants = SETS[sys.argv[2] if len(sys.argv) == 3 else "release"]
     os.makedirs(build, exist_ok=True)
     with open(os.path.join(build, "clean.f"), "w") as f:
-        f.write("\n".join(file_list({}, "")) + "\n")
-    for name, make in MUTANTS.items():
+        f.write("\n".join(file_list({}, "", design_file)) + "\n")
+    for name, make in mutants.items():
         try:
             files = make()
         except EditError as error:
@@ -164,7 +231,7 @@ def main():
             with open(os.path.join(folder, file_name), "w") as f:
                 f.write(text)
         with open(os.path.join(build, name + ".f"), "w") as f:
-            f.write("\n".join(file_list(files, folder)) + "\n")
+            f.write("\n".join(file_list(files, folder, design_file)) + "\n")
     return 0
 
 
