@@ -199,8 +199,13 @@ The six surviving mutants are listed with their reasons in ``signoff/pending``.
 Two are the release's, in the partition. Four are in the top: a lane's status
 snapshot loaded every cycle, the reset of engine 0's ``acc_fold`` held off,
 the weight copy's loaded flag set without a commit (new with the D7 fix, and
-caught by ``tests/weight_copy``), and bit 9 of a dropped-record count. No
-check was added to the locked testbench.
+caught by ``tests/weight_copy``), and bit 9 of a dropped-record count. Each
+has a test or an argument outside the locked testbench: ``tests/status_xfer``
+(the status taken at the round's load), ``tests/survivors`` with its
+derivative set (port traces and the argument for ``acc_fold``),
+``tests/weight_copy`` and ``tests/dropped_count`` (past bit 9 and to
+saturation). No check was added to the locked testbench, so the command's
+mutant figure stays at 24 of 30.
 
 Not done in this series: the trial instance of the hand-off (run H3) misses
 lane 3's decisions at the slow corner by 37.4 ps with its load buffer,
