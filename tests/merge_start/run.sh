@@ -8,7 +8,7 @@ mkdir -p "$build"
 
 # FILE LISTS
 align=rtl/rxeq_align.sv
-units="$align rtl/rxeq_align_detect.sv rtl/rxeq_marker_match.sv rtl/rxeq_merge.sv rtl/rxeq_merge_fifo.sv rtl/rxeq_dskew.sv rtl/rxeq_icg.sv"
+units="$align rtl/rxeq_align_detect.sv rtl/rxeq_marker_match.sv rtl/rxeq_merge.sv rtl/derivative/rxeq_merge_fifo.sv rtl/rxeq_dskew.sv rtl/rxeq_icg.sv"
 models="tb/cells/ICGx1_ASAP7_75t_R.sv"
 bench="tests/merge_start/tb_merge_start.sv"
 design=designs/rxeq_top_derivative.json
