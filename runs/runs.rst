@@ -425,3 +425,9 @@ CI trials
      - 30 passed, 0 failed
      - the same, with the derivative's weight-copy and paired-engine tests
        added to the checks
+   * - ``b7b78ec``
+     - 64 min
+     - 33 passed, 1 failed
+     - beside the derivative's second top sign-off; the merge-start test
+       checked the derivative's file list for the release's merge FIFO, which
+       the derivative had replaced (mended in ``a5350fb``)
