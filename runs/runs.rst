@@ -431,3 +431,10 @@ CI trials
      - beside the derivative's second top sign-off; the merge-start test
        checked the derivative's file list for the release's merge FIFO, which
        the derivative had replaced (mended in ``a5350fb``)
+   * - ``a5350fb``
+     - 65 min
+     - 37 passed, 0 failed
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the
+       derivative's second top sign-off; with the derivative's set-swap,
+       merge-start, dropped-count, status-crossing and capture-writer
+       equivalence tests and its survivors at the ports
