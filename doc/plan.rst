@@ -811,9 +811,9 @@ master and lane 3.
 Run O7e built this floorplan with all the recoveries. Its band holds 73.6%,
 the east strip 51.6% and the top 67.0% over all three regions (66.97% by the
 utilization check), and it routes with no router violation. Its sign-off
-passes every check but the mutants on the derivative's own draw (24 of 30
-against 26, listed) and the area goal's pending row, which was removed once
-the goal was met: setup +13.7 ps, hold +9.2 ps, static drop 1.90%
+ends ``SIGNOFF OPEN``, open only on the mutants of the derivative's own
+draw (24 of 30 against 26, listed): setup +13.7 ps, hold +9.2 ps, static
+drop 1.90%
 (*Area recovery at the goal* in the run records).
 
 The strip's figure includes lane 3's units, which O7c placed there already,

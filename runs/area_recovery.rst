@@ -159,10 +159,16 @@ passed:
     SIGNOFF FAIL rxeq_top_derivative (not signed off): 27 passed; failed: goals; open: mutants
 
 The goals check failed only because the area goal was still listed as a miss
-while O7e meets it (94,452 um2). With the row removed, a run of the lock,
-bench, size, placement and goals checks alone passed all five, goals with 4
-of 4 items. The whole run was not repeated, so ``SIGNOFF OPEN`` on mutants
-alone is inferred from the two runs, not shown by one.
+while O7e meets it (94,452 um2). With the row removed, the whole run was
+repeated on the same build (``-j 3``, 2 hours 16 minutes, beside a CI trial)
+and ended ``SIGNOFF OPEN``, with the same figures:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 8179 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN rxeq_top_derivative (not signed off): 28 passed; open: mutants
 
 .. list-table::
    :header-rows: 1

@@ -367,7 +367,8 @@ the record names sign-off). Hold is the worst over both corners.
    * - O7e
      - ``rxeq_top``, 1.654:1
      - routed, full sign-off, ``SIGNOFF FAIL`` (goals: the area row still
-       listed; mutants open, listed); goals pass once the row is removed
+       listed; mutants open, listed); run again with the row removed,
+       ``SIGNOFF OPEN``, 28 passed, mutants open and listed
      - +13.7 (sign-off)
      - 0
      - +9.2 (sign-off)
