@@ -13,7 +13,7 @@ module rxeq_tb;
   localparam int OPEN = 32'h7FFFFFFF;
   localparam int LATENCY_BOUND = 18;        // 16 cycles plus 2 for the pointer synchronizer
   localparam int RESTART_GAP = 64;
-  localparam int CANDIDATE_WORDS = 200;
+  localparam int CANDIDATE_WORDS = 400;     // slicer words a capture enable can take to reach the lane
   localparam int STATUS_AGE_WORDS = 400;    // slicer words in a status round of 200 ns, the buffer and margin
   localparam int NODE_TOP = 4;
   localparam real INPUT_DELAY = 150.0;      // inputs change clear of the clock edge
@@ -830,17 +830,18 @@ module rxeq_tb;
   // CONFIGURATION KNOWN TO THE BENCH
   int  cfg_upd_groups;
   int  cfg_step_shift;
-  bit  predict_ok [4];                      // the lane's records since crst_n are unbroken
+  bit  predict_ok [4];                      // every record since the capture enable is trained
   int  predict_k_low [4];
   int  checked_updates [4];
 
   // TRAINING PREDICTION
-  // The lane numbers its words from its first valid word after crst_n,
-  // which the ports do not show, so every start in a window is tried. Each
-  // start that fits every update so far is kept with a range for each
-  // master. Where the decisions leave open on which word a set took effect,
-  // every record split in that window is tried, and the range covers the
-  // masters of the splits that give the weights read.
+  // Only the records of a locked lane are trained, so updates are predicted
+  // from a capture enable written while the merge runs. The word on which it
+  // takes effect is not seen at the ports, so every start in a window is
+  // tried. Each start that fits every update so far is kept with a range for
+  // each master. Where the decisions leave open on which word a set took
+  // effect, every record split in that window is tried, and the range covers
+  // the masters of the splits that give the weights read.
   int     cand_start [4][$];
   longint cand_low [4][$];                  // NPARAM masters a start
   longint cand_high [4][$];
@@ -1107,11 +1108,12 @@ module rxeq_tb;
     end
   endtask
 
+  // The lanes lock and unlock during alignment, so the records trained after
+  // crst_n are not known until capture is enabled again.
   function automatic void crst_released();
     for (int n = 0; n < 4; n++) begin
-      predict_ok[n] = 1'b1;
+      predict_ok[n] = 1'b0;
       checked_updates[n] = 0;
-      predict_k_low[n] = 2 * word_count[n] - 8;
     end
   endfunction
 
@@ -1935,7 +1937,63 @@ module rxeq_tb;
     end
   endtask
 
+  // Turns capture on in every lane while the merge runs, with all four
+  // lanes locked, so that every record from then on is trained. Each lane's
+  // first record is searched from the word driven when its write starts.
+  task automatic enable_capture();
+    quiet_ring();
+    for (int n = 0; n < 4; n++) begin
+      predict_ok[n] = 1'b1;
+      checked_updates[n] = 0;
+      predict_k_low[n] = 2 * word_count[n] - 8;
+      ring_write(n, REG_LANE_CTRL, 1);
+    end
+    poll_pause = 1'b0;
+  endtask
+
+  // The first sets at smaller shifts lose lock. Records of an unlocked lane
+  // are not trained, and those captured after the bank that completed the
+  // first update, while the engine drained it and until the lock was lost,
+  // are far fewer than an update's 192. So no lane may update again while
+  // every read shows it unlocked. The wait is an update interval (3,253
+  // cycles) and the poller's period.
+  localparam int UNLOCK_CYCLES = 3000;
+  localparam int STOPPED_CYCLES = 4000;
+
+  task automatic expect_training_stopped();
+    int status;
+    int start;
+    bit relocked [4];
+    for (int n = 0; n < 4; n++) begin
+      predict_ok[n] = 1'b0;
+      relocked[n] = 1'b0;
+    end
+    start = cycle;
+    status = 16'h000F;
+    while ((status & 16'h000F) != 0 && cycle - start < UNLOCK_CYCLES) begin
+      ring_read(NODE_TOP, REG_ALIGN_STATUS, status);
+    end
+    if ((status & 16'h000F) != 0) begin
+      fail($sformatf("ALIGN_STATUS reads %h %0d cycles after the first sets", status, cycle - start));
+    end
+    start = cycle;
+    while (cycle - start < STOPPED_CYCLES) begin
+      ring_read(NODE_TOP, REG_ALIGN_STATUS, status);
+      for (int n = 0; n < 4; n++) begin
+        relocked[n] |= ((status >> n) & 1) != 0;
+        if (!relocked[n] && updates_seen[n] > 1) begin
+          fail($sformatf("lane %0d made update %0d with its lock lost", n, updates_seen[n]));
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      $display("bench: lane %0d %s and made %0d updates", n, relocked[n] ? "locked again" : "stayed unlocked",
+               updates_seen[n]);
+    end
+  endtask
+
   task automatic test_train();
+    int first_updates;                      // updates checked against the model
     all_resets_low();
     clocks_on = 1'b1;
     #(30000.0);
@@ -1946,6 +2004,9 @@ module rxeq_tb;
     cfg_upd_groups = 12;
     cfg_step_shift = train_step_shift;
     for (int n = 0; n < 4; n++) begin
+      ring_write(n, REG_LANE_CTRL, 0);
+    end
+    for (int n = 0; n < 4; n++) begin
       rrst_n[n] = 1'b1;
       #(500.0);
     end
@@ -1954,23 +2015,28 @@ module rxeq_tb;
     poll_on = 1'b1;
     sets_polled = 1'b1;
     wait_aligned(1, 5000);
+    enable_capture();
+    first_updates = (train_step_shift < LOCK_STEP_SHIFT) ? 1 : train_updates;
     begin
       int waited;
       waited = 0;
-      while (waited < 6000 * train_updates && (updates_seen[0] < train_updates || updates_seen[1] < train_updates
-             || updates_seen[2] < train_updates || updates_seen[3] < train_updates)) begin
+      while (waited < 6000 * train_updates && (updates_seen[0] < first_updates || updates_seen[1] < first_updates
+             || updates_seen[2] < first_updates || updates_seen[3] < first_updates)) begin
         run(100);
         waited += 100;
         check_flow(1'b0);
       end
     end
     for (int n = 0; n < 4; n++) begin
-      if (updates_seen[n] < train_updates) begin
+      if (updates_seen[n] < first_updates) begin
         fail($sformatf("lane %0d made %0d weight updates", n, updates_seen[n]));
       end
-      if (checked_updates[n] < train_updates) begin
+      if (checked_updates[n] < first_updates) begin
         fail($sformatf("lane %0d: %0d of its updates were checked against the model", n, checked_updates[n]));
       end
+    end
+    if (train_step_shift < LOCK_STEP_SHIFT) begin
+      expect_training_stopped();
     end
 
     // Training stops here, so that no set arrives which the run would
@@ -1997,17 +2063,23 @@ module rxeq_tb;
       check_flow(1'b1);
     end
 
-    // decisions past every switch, or past the first where lock is lost
-    for (int n = 0; n < 4; n++) begin
-      if (train_step_shift >= LOCK_STEP_SHIFT && (base_set[n] != seen_set[n] || pending[n])) begin
-        fail($sformatf("lane %0d: decisions were checked up to set %0d of %0d", n, base_set[n], seen_set[n]));
+    // decisions past every switch, or where lock is lost past the first
+    // lane's first switch, which stops the merge before the later lanes'
+    begin
+      bit switched;
+      switched = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        if (train_step_shift >= LOCK_STEP_SHIFT && (base_set[n] != seen_set[n] || pending[n])) begin
+          fail($sformatf("lane %0d: decisions were checked up to set %0d of %0d", n, base_set[n], seen_set[n]));
+        end
+        switched |= base_set[n] >= 1;
+        for (int s = 1; s <= base_set[n]; s++) begin
+          $display("bench: lane %0d set %0d took effect at slicer word %0d to %0d", n, s, found_lo[n][s],
+                   found_hi[n][s]);
+        end
       end
-      if (train_step_shift < LOCK_STEP_SHIFT && base_set[n] < 1) begin
-        fail($sformatf("lane %0d: decisions were not checked past the first switch", n));
-      end
-      for (int s = 1; s <= seen_set[n]; s++) begin
-        $display("bench: lane %0d set %0d took effect at slicer word %0d to %0d", n, s, found_lo[n][s],
-                 found_hi[n][s]);
+      if (train_step_shift < LOCK_STEP_SHIFT && !switched) begin
+        fail("no lane's decisions were checked past its first switch");
       end
     end
     run(300);
