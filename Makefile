@@ -273,12 +273,8 @@ check-scan: lane-handoff top-handoff
 check-fourstate:
 	BUILD=$(BUILD) DESIGN=designs/$(top_VARIANT).json bash tests/fourstate/run.sh
 
-# The locked bench's train runs, which the committed RTL fails (signoff/pending,
-# row survivors_train_runs)
-SURVIVOR_LISTED := 8,9,11,12
-
 check-survivors:
-	bash tests/survivors/run.sh $(if $(filter 1,$(DERIVATIVE)),derivative,release) --listed $(SURVIVOR_LISTED)
+	bash tests/survivors/run.sh $(if $(filter 1,$(DERIVATIVE)),derivative,release)
 
 checks: check-lane check-top check-flat check-scan check-fourstate check-survivors
 

@@ -67,8 +67,8 @@ check lost-signal bash tests/lost_signal/run.sh
 check lost-signal-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/lost_signal/run.sh
 check capwr-equiv bash tests/equiv/run.sh
 check fourstate bash tests/fourstate/run.sh
-check survivors bash tests/survivors/run.sh release --listed 8,9,11,12
-check survivors-derivative bash tests/survivors/run.sh derivative --listed 8,9,11,12
+check survivors bash tests/survivors/run.sh release
+check survivors-derivative bash tests/survivors/run.sh derivative
 check function-lane signoff_ok signoff/rxeq_lane.toml --only lock,design,bench --out build/ci-lane-function
 
 # FLOW AT FULL SIZE
