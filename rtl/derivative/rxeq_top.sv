@@ -258,6 +258,11 @@ module rxeq_top #(
   logic [3:0][63:0] rd_data;
   logic [3:0][15:0] dropped;
 
+  // A sample reaches the inner PAM4 level (x = -8 or +8) or beyond
+  function automatic logic inner_level(logic signed [5:0] x);
+    return x >= 6'sd8 || x <= -6'sd8;
+  endfunction
+
   for (genvar n = 0; n < 4; n++) begin : g_lane
     logic rst;
 
@@ -280,11 +285,54 @@ module rxeq_top #(
       end
     end
 
+    // RECORD SIGNAL
+    // The detector stays locked for three markers after the signal is lost, so
+    // a record is also dropped when no sample of its window reaches the inner
+    // level. The window fills beats 0 to 2. Without signal the last beat is held
+    // back, and the capture writer then writes the next record over this one.
+    logic [1:0] beat;
+    logic [3:0] tail;                   // bits [63:60] of the previous beat
+    logic       window_hit;
+    logic       window_signal;
+
+    always_comb begin
+      window_hit = 1'b0;
+      case (beat)
+        2'd0: begin
+          for (int j = 0; j < 10; j++) begin
+            window_hit |= inner_level(cap_data[n][6*j +: 6]);
+          end
+        end
+        2'd1: begin
+          window_hit = inner_level({cap_data[n][1:0], tail});
+          for (int j = 0; j < 10; j++) begin
+            window_hit |= inner_level(cap_data[n][2 + 6*j +: 6]);
+          end
+        end
+        2'd2: begin
+          window_hit = inner_level({cap_data[n][3:0], tail[3:2]}) ||
+                       inner_level(cap_data[n][9:4]) || inner_level(cap_data[n][15:10]);
+        end
+        default: ;
+      endcase
+    end
+
+    always_ff @(posedge cclk) begin
+      tail <= cap_data[n][63:60];
+      if (rst || !cap_valid[n] || cap_last[n]) begin
+        beat <= 2'd0;
+        window_signal <= 1'b0;
+      end else begin
+        beat <= beat + 2'd1;
+        window_signal <= window_signal || window_hit;
+      end
+    end
+
     rxeq_capwr u_capwr (
       .cclk       (cclk),
       .rst        (rst),
       .cap_data   (cap_data[n]),
-      .cap_valid  (cap_valid[n] && train_record),
+      .cap_valid  (cap_valid[n] && train_record && (window_signal || !cap_last[n])),
       .cap_last   (cap_last[n]),
       .bank_ready (bank_ready[n]),
       .bank_done  (bank_done[n]),

@@ -67,7 +67,7 @@ done
 # counts as caught only if the merge is not back by then or does not stay
 # running, so a copy that does not build is not taken as caught.
 copy=$build/rxeq_top.untrained_gate.sv
-sed 's/^      \.cap_valid  (cap_valid\[n\] && train_record),$/      .cap_valid  (cap_valid[n]),/' "$top" > "$copy"
+sed 's/^      \.cap_valid  (cap_valid\[n\] && train_record && (window_signal || !cap_last\[n\])),$/      .cap_valid  (cap_valid[n]),/' "$top" > "$copy"
 if [ "$(diff "$top" "$copy" | grep -c '^<')" -ne 1 ]; then
     echo "lost signal: the capture writer's record gate was not found in $top"
     exit 1
