@@ -7,10 +7,12 @@ set clock_layers M4-M6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # FLOORPLAN
-# The outline holds the scan-swapped netlist with its taps at 72% of the core
-# (58,073 cells, 9,814 um2), twice as tall as wide. make lane-outline checks it.
+# The outline holds the placed netlist with its taps at 72% of the core, about
+# twice as tall as wide. Placement adds some 2% to the scan netlist's area
+# (9,504 um2 at scan, 9,710 um2 placed, 55,143 cells), so make lane-outline,
+# which sizes from the scan netlist, reads about 70% here.
 set die_width 84.672
-set die_height 168.480
+set die_height 166.320
 set core_margin 1.08
 set target_utilization 72
 set aspect_ratio 2.0
