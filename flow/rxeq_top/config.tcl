@@ -10,10 +10,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 # The die follows from the partition's abstract. The four copies stand in a row
 # on one pitch, a multiple of the site and of the M1, M3, M5 and M7 pitches
 # (1.728 um), with channels of 8 to 10 um, and the band above them holds the
-# top's logic and SRAMs. The band height follows the top's first synthesis:
-# 65,000 cells, which take 11,800 um2 with their port buffers, 12,400 um2 with
-# the clock tree and repair, and 6,550 um2 of SRAMs over a core of 385 um give
-# a band of 75.6 um at 66%.
+# top's logic and SRAMs. The band height follows the placed top: 72,600 cells
+# take 13,250 um2 with taps and repair, which with 6,554 um2 of SRAMs over a
+# core of 372.8 um give a band of 77.76 um at 66% (the south strip counts too).
+# With the partition 166.32 um tall the die stays 249.48 um tall.
 set lane_abstract [lsearch -inline -glob $::env(CELL_LEFS) *rxeq_lane*.lef]
 if {$lane_abstract eq ""} { error "no abstract of rxeq_lane among the LEF files" }
 set lef_handle [open $lane_abstract]
@@ -24,7 +24,7 @@ close $lef_handle
 set lane_pitch [expr {ceil(($lane_width + 8.0) / 1.728 - 1e-6) * 1.728}]
 set lane_side 5.184
 set lane_south 5.4
-set band_height 75.6
+set band_height 77.76
 set core_margin 1.08
 set die_width [expr {2 * $lane_side + 3 * $lane_pitch + $lane_width}]
 set die_height [expr {$lane_south + $lane_height + $band_height}]

@@ -28,13 +28,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name srams -macro -cells {fakeram_256x64} -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid srams -layers {M4 M5}
 
-# The 64x64 macros draw their current at their centres. Band straps alone
-# carried it along 0.288 um M6 to M7 up to 10.8 um away, and the routed top
-# dropped 2.45% there. Their own M5 and M6 straps spread it over every M4 bar
-# and up to each M7 strap that crosses the macro.
-define_pdn_grid -name regfiles -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo {1 1 1 1}
+# The 64x64 macros draw their current at their centres. Their own M5 straps
+# join every M4 bar to the band's M6 straps, which run on over the macro, so
+# the current reaches the nearest M7 strap of each rail wherever the macro
+# stands between the M7 pairs.
+define_pdn_grid -name regfiles -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid regfiles -layer M6 -width 0.16 -spacing 0.38 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
-add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
