@@ -541,14 +541,18 @@ the engine after record 63. It then fills the other bank if that one is free;
 otherwise records are dropped and counted. The engine frees a bank when it has
 read all 64 records.
 
-Trained records. Only records that begin while the lane's alignment detector
-is locked reach the capture writer, and the others are left out whole. A
-record left out is not counted in DROPPED_N, and the lane still numbers and
-sends it, so CAP_SEQ is unchanged. Without signal every decision-directed
-error is the same, and training on it would move the lane's biases to a
-solution that never locks again. The records captured between a loss of
-signal and the detector's unlock, which takes three missed markers, are still
-trained.
+Trained records. A record reaches the capture writer only if the lane's
+alignment detector is locked at its first beat and a sample of its window
+reaches the inner level (x of -8 or less, or of 8 or more). Without signal
+every decision-directed error is the same, and training on it would move the
+lane's biases to a solution that never locks again. The detector keeps its
+lock for three missed markers after a loss of signal, so the window test is
+what leaves out the records taken in that time. A record of an unlocked lane
+is left out whole and is not counted in DROPPED_N. A record without signal
+has its first three beats written and its last beat held back, so the next
+record is written over it, and it is counted in DROPPED_N only if both banks
+were full at its first beat. The lane still numbers and sends every record,
+so CAP_SEQ is unchanged.
 
 Engine. The engine takes full banks from the four lanes in turn, record by
 record, and processes one record every 4 cycles overall. In the 1.7:1

@@ -37,8 +37,10 @@ switches to it when the first word of the set reaches that layer.
 
 Alignment runs after reset and after any merge fault (*Interface of
 muharraq-rxeq*, sections Alignment pattern and Merge). Training takes only
-the records that a lane captures while its alignment detector is locked, so a
-lane that loses its signal stops training until it locks again. The merge
+the records that a lane captures while its alignment detector is locked and
+whose window carries signal, so a lane that loses its signal stops training
+at once, although its detector holds the lock for three more markers, and
+starts again once it has locked. The merge
 need not run.
 
 Levels and units

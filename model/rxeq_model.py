@@ -18,6 +18,7 @@ BANK_MASTER_BASE = 32
 MARKER_SYMBOLS = (3, 0, 3, 0, 1, 2, 2, 1, 3, 3, 0, 0, 2, 1, 1, 2, 0, 3, 1, 2)
 MARKER_WORD = 0x9C960F6933
 MARKER_TOLERANCE = 2  # symbols that may differ in a matching window
+INNER_LEVEL = 8  # clean sample of the levels -1 and +1
 PERIOD_WORDS = 128
 PERIOD_SYMBOLS = PERIOD_WORDS * SYMBOLS_PER_WORD
 MAX_DESKEW = 32
@@ -261,6 +262,10 @@ class Record:
         window = unpack_samples(word, WINDOW_SAMPLES)
         err = unpack_errors(word >> 144)
         return cls(window, err, (word >> 244) & 0xF, (word >> 248) & 0xFF)
+
+    def has_signal(self):
+        """A record is trained only if a window sample reaches the inner level."""
+        return bool(np.any(np.abs(self.window) >= INNER_LEVEL))
 
     def beats(self):
         word = self.pack()

@@ -185,6 +185,25 @@ def test_record_round_trip():
         assert rx.Record.from_beats(beats) == record
 
 
+def test_record_signal_at_inner_level():
+    err = np.zeros(20, dtype=np.int64)
+    assert not rx.Record(np.zeros(24, dtype=np.int64), err, 0, 0).has_signal()
+    for position in (0, 10, 21, 23):
+        for sample, signal in ((7, False), (8, True), (-7, False), (-8, True), (31, True), (-32, True)):
+            window = np.full(24, 3, dtype=np.int64)
+            window[position] = sample
+            assert rx.Record(window, err, 0, 0).has_signal() == signal
+
+
+def test_every_case_window_has_signal():
+    for lane in range(4):
+        words = read_hex(f"lane{lane}_in.hex", 4096)
+        samples = np.concatenate([rx.unpack_samples(word) for word in words])
+        magnitude = np.abs(samples)
+        peaks = np.lib.stride_tricks.sliding_window_view(magnitude, 24).max(axis=1)
+        assert peaks.min() >= rx.INNER_LEVEL
+
+
 def test_rclk_word_packing():
     samples = np.arange(-20, 20)
     word = rx.pack_samples(samples)

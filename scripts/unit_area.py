@@ -21,7 +21,7 @@ UNITS = [
     (r"u_align\.g_lane\[(\d)\]\.u_detect\.", "align detect", "lane"),
     (r"u_align\.", "align control", None),
     (r"g_lane\[(\d)\]\.u_capwr\.", "capture writer", "lane"),
-    (r"g_lane\[(\d)\]\.train_record", "capture writer", "lane"),
+    (r"g_lane\[(\d)\]\.(?:train_record|window_signal|beat|tail)", "capture writer", "lane"),
     (r"u_train\.g_lane\[(\d)\]\.u_wbank\.", "bank controller", "lane"),
     (r"u_train\.g_lane\[(\d)\]\.u_wupd\.", "weight update", "lane"),
     (r"u_train\.g_lane\[(\d)\]\.", "train lane", "lane"),
