@@ -65,6 +65,8 @@ check train-pause bash tests/train_pause/run.sh
 check merge-start bash tests/merge_start/run.sh
 check lost-signal bash tests/lost_signal/run.sh
 check lost-signal-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/lost_signal/run.sh
+check signal-flicker bash tests/signal_flicker/run.sh
+check signal-flicker-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/signal_flicker/run.sh
 check capwr-equiv bash tests/equiv/run.sh
 check fourstate bash tests/fourstate/run.sh
 check survivors bash tests/survivors/run.sh release
