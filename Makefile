@@ -242,19 +242,14 @@ $(eval $(call level-rules,top))
 # scan shift and four-state simulations, and timing, clock trees and Gray buses
 # across the hierarchy at both corners in both modes.
 .PHONY: check-lane check-top check-flat check-scan check-fourstate check-survivors checks signoff
-# Utilization misses that signoff/pending lists (rows lane_utilization and
-# top_utilization); the check still prints them and fails if one passes.
-lane_LISTED := utilization
-top_LISTED := $(if $(filter 1,$(DERIVATIVE)),,utilization)
-
 check-lane: lane-handoff
-	$(PYTHON) scripts/physical.py utilization rxeq_lane $(lane_DIR)/6_place.def --listed $(lane_LISTED)
+	$(PYTHON) scripts/physical.py utilization rxeq_lane $(lane_DIR)/6_place.def
 	$(foreach check,slvt layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_lane $(lane_FINAL)/rxeq_lane.def \
 	    --record $(lane_DIR)/6_place.chains.tsv &&) true
 	$(call equivalence,lane)
 
 check-top: top-handoff
-	$(PYTHON) scripts/physical.py utilization rxeq_top $(top_DIR)/6_place.def --lef $(top_LANE_LEF) --listed $(top_LISTED)
+	$(PYTHON) scripts/physical.py utilization rxeq_top $(top_DIR)/6_place.def --lef $(top_LANE_LEF)
 	$(foreach check,slvt channels layers chains,$(PYTHON) scripts/physical.py $(check) rxeq_top $(top_FINAL)/rxeq_top.def \
 	    --lef $(top_LANE_LEF) --record $(top_DIR)/6_place.chains.tsv &&) true
 	$(call equivalence,top,--synthesized $(top_DIR)/1_synth.v)
