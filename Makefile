@@ -324,7 +324,8 @@ $(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_lane.spef: $(HANDOFF)/%: $(lane_FINAL)/%
 # $(call handoff-mode-rules,MODE,CORNER): one constraint file from the flat block
 define handoff-mode-rules
 $(HANDOFF)/rxeq_top.$1.$2.sdc $(HANDOFF)/flat/$1.$2.ports.tsv $(HANDOFF)/flat/$1.$2.clocks.tsv &: \
-    constraints/rxeq_top.$1.sdc constraints/rxeq_top.tcl flow/handoff_sdc.tcl flow/handoff_ports.tcl \
+    constraints/rxeq_top.$1.sdc constraints/rxeq_top.tcl constraints/rxeq_lane.$1.sdc constraints/rxeq_lane.tcl \
+    flow/handoff_sdc.tcl flow/handoff_ports.tcl \
     $(HANDOFF)/rxeq_top.v $(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_top.spef $(HANDOFF)/rxeq_lane.spef
 	$$(call handoff-sdc,$1,$2,$$($2_HANDOFF_LIBS))
 

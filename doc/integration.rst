@@ -148,8 +148,9 @@ places the block in an outline 40 um larger on each side, puts a
 ``BUFx4_ASAP7_75t_R`` on each data port and a ``BUFx12f_ASAP7_75t_R`` on each
 clock port, places the chip's pins and the buffers, estimates the wires from
 placement and times the boundary with the model and the SDC of each mode and
-corner. The SDC's eight exceptions on inner pins of the block are left out,
-because a model has no inner pins.
+corner. The SDC's exceptions on inner pins of the block (eight of the top's
+own and 20 under each partition instance) are left out, because a model has
+no inner pins.
 
 In run H4 every boundary path met but one. At the slow corner in ``func``
 ``dec_data[121]`` misses setup by 12.8 ps once the trial's load buffer is
@@ -276,7 +277,12 @@ The block's constraints bound each crossing between its clocks by a maximum
 delay and declare no clock groups. The chip's constraints must keep the
 block's clocks out of asynchronous clock groups, because such a group would
 drop those bounds, the partition's 450 ps bound on the elastic buffers' Gray
-pointers among them.
+pointers among them. The hand-off SDC carries the partition's own crossing
+bounds (the Gray pointers, the buffer's flags and entries, and the status and
+control handshake) for every instance, each with its reason. They are applied
+from the partition's constraints under each instance, with its ``rclk`` as
+``rclk0`` to ``rclk3``, and written with the flat netlist's full pin names
+(``u_lane3/u_eb.u_wptr_sync.stage[0]$_DFF_P_/D``).
 
 Resets
 ------

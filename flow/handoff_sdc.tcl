@@ -83,6 +83,134 @@ namespace eval handoff {
 # Budgets count from the clock tree's mean arrival, as in the block's sign-off.
 set ::clock_tree_built 1
 source $mode_source
+
+# PARTITION BOUNDS
+# The partition's own constraints are run in a separate interpreter in which
+# every SDC and object command only records itself. Those that name pins or
+# cells of the partition and none of its ports are applied again under each
+# instance, with each partition clock replaced by the flat clock at the
+# instance's clock pin. The partition's clocks, port budgets and port settings
+# are the top's business and stay out. Unknown procedures (the sign-off helper's)
+# return 0 in that interpreter, which only the port budgets use.
+namespace eval handoff {
+    variable inner_objects {get_pins get_cells get_nets}
+    variable port_objects {get_ports all_inputs all_outputs}
+
+    proc partition_calls {file} {
+        variable sdc_commands
+        variable object_commands
+        variable inner_objects
+        variable port_objects
+        set reader [interp create]
+        $reader eval {
+            set calls {}
+            set objects {}
+            rename source original_source
+            proc source {file} {
+                if {[string match constraints/* $file]} {
+                    uplevel #0 [list original_source $file]
+                }
+            }
+            proc unknown {args} {
+                return 0
+            }
+        }
+        foreach command $sdc_commands {
+            $reader eval [list proc $command args [string map [list COMMAND $command] {
+                set frame [info frame -1]
+                lappend ::calls [list COMMAND $args [dict get $frame file] [dict get $frame line]]
+                return ""
+            }]]
+        }
+        foreach command $object_commands {
+            $reader eval [list proc $command args [string map [list COMMAND $command] {
+                set token "<object [dict size $::objects]>"
+                dict set ::objects $token [list COMMAND {*}$args]
+                return $token
+            }]]
+        }
+        $reader eval [list source $file]
+        set objects [$reader eval {set objects}]
+        set calls [$reader eval {set calls}]
+        interp delete $reader
+
+        set kept {}
+        foreach call $calls {
+            set kinds [lmap word [lindex $call 1] { expr {[dict exists $objects $word] ? [lindex [dict get $objects $word] 0] : [continue]} }]
+            set inner [llength [lmap kind $kinds { expr {$kind in $inner_objects ? $kind : [continue]} }]]
+            set ports [llength [lmap kind $kinds { expr {$kind in $port_objects ? $kind : [continue]} }]]
+            if {$inner && !$ports} {
+                lappend kept $call
+            }
+        }
+        return [list $kept $objects]
+    }
+
+    # $objects maps each token of the reader to its command. Clocks are mapped
+    # through $clock_map, pins and cells are found under the current instance.
+    proc apply_partition {calls objects clock_map instance} {
+        current_instance $instance
+        foreach call $calls {
+            lassign $call command arguments file line
+            set words {}
+            foreach word $arguments {
+                if {![dict exists $objects $word]} {
+                    lappend words $word
+                    continue
+                }
+                set object_args [lassign [dict get $objects $word] object_command]
+                if {$object_command eq "get_clocks"} {
+                    set names [lmap name $object_args { dict get $clock_map $name }]
+                    set result [original_get_clocks $names]
+                    note_object get_clocks [list $names] $result $file $line
+                } else {
+                    set result [original_$object_command {*}$object_args]
+                    if {$result eq ""} {
+                        current_instance
+                        error "$object_command $object_args finds nothing under $instance ($file line $line)"
+                    }
+                    set names [lmap object $result { get_full_name $object }]
+                    if {[lsearch -regexp $names {[\s{}\\"]}] >= 0} {
+                        current_instance
+                        error "$object_command $object_args under $instance gives names that the SDC cannot quote"
+                    }
+                    note_object $object_command [list [join $names " "]] $result $file $line
+                }
+                lappend words $result
+            }
+            original_$command {*}$words
+            lappend ::handoff::calls [list $command $words $file $line $instance]
+        }
+        current_instance
+    }
+}
+
+set partition_source [string map [list $design $::env(PARTITION)] $mode_source]
+lassign [handoff::partition_calls $partition_source] partition_calls partition_objects
+if {![llength $partition_calls]} {
+    error "$partition_source holds no bound on the partition's own pins"
+}
+set partition_clocks {}
+foreach call $partition_calls {
+    foreach word [lindex $call 1] {
+        if {[dict exists $partition_objects $word] && [lindex [dict get $partition_objects $word] 0] eq "get_clocks"} {
+            lappend partition_clocks {*}[lrange [dict get $partition_objects $word] 1 end]
+        }
+    }
+}
+set clock_maps {}
+foreach instance $partitions {
+    set clock_map {}
+    foreach clock [lsort -unique $partition_clocks] {
+        set flat [get_property [get_pins $instance/$clock] clocks]
+        if {[llength $flat] != 1} {
+            error "$instance/$clock carries [llength $flat] clocks of the flat block, not one"
+        }
+        dict set clock_map $clock [get_name $flat]
+    }
+    dict set clock_maps $instance $clock_map
+    handoff::apply_partition $partition_calls $partition_objects $clock_map $instance
+}
 set_propagated_clock [all_clocks]
 
 # REASONS
@@ -318,17 +446,27 @@ close $table
 
 # WRITING
 set out [open $output w]
-puts $out "# Constraints of $design in mode [lindex [split [file tail $mode_source] .] 1] at the $corner corner, generated by"
-puts $out "# flow/handoff_sdc.tcl from $mode_source and the flat netlists in"
-puts $out "# [file dirname [file normalize $::env(TOP_NETLIST)]]. Port budgets count from the clock's edge at"
-puts $out "# its port and hold this corner's clock arrival at the block's registers. Units are ps and fF."
+puts $out [handoff::wrapped "Constraints of $design in mode [lindex [split [file tail $mode_source] .] 1] at the $corner corner,\
+    generated by flow/handoff_sdc.tcl from $mode_source, with $partition_source under each instance of\
+    $::env(PARTITION), and the flat netlists in [file dirname [file normalize $::env(TOP_NETLIST)]]. Port budgets\
+    count from the clock's edge at its port and hold this corner's clock arrival at the block's registers.\
+    Units are ps and fF."]
 set section_now ""
 set reason_now ""
+set instance_now ""
 foreach call $handoff::calls {
-    lassign $call command arguments file line
+    lassign $call command arguments file line instance
     lassign [handoff::reason $file $line] section lead block trailing
+    if {$instance ne ""} {
+        set section "$section IN $instance"
+    }
     if {$section ne $section_now} {
         puts $out "\n# $section"
+        if {$instance ne $instance_now} {
+            set renamed [lmap {clock flat} [dict get $clock_maps $instance] { expr {$clock ne $flat ? "$clock is $flat" : [continue]} }]
+            puts $out [handoff::wrapped "The bounds of $::env(PARTITION) on its own inner pins, applied under $instance[expr {[llength $renamed] ? ", where its [join $renamed {, }]" : ""}]."]
+            set instance_now $instance
+        }
         if {$lead ne ""} {
             puts $out [handoff::wrapped $lead]
         }
@@ -356,4 +494,5 @@ foreach call $handoff::calls {
 puts $out "\n# CLOCK TREES\n# The block's clocks are built, so they are timed as propagated."
 puts $out "set_propagated_clock \[all_clocks\]"
 close $out
-puts "handoff_sdc: wrote $output, [llength $handoff::calls] commands, $budget_lines port budgets as numbers"
+puts "handoff_sdc: wrote $output, [llength $handoff::calls] commands, $budget_lines port budgets as numbers,\
+    [llength $partition_calls] partition bounds under each of [join $partitions {, }]"
