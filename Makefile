@@ -303,13 +303,11 @@ $(HANDOFF)/rxeq_top.lef: $(top_FINAL)/rxeq_top.lef scripts/handoff.py
 	$(PYTHON) scripts/handoff.py lef $< $@ --tech-lef $(TECH_LEF)
 
 # The level's own views leave out the scan inputs' setup, which the layout's
-# constraints take off, so the hand-off models are written again with it.
-slow_HANDOFF_VIEW_LIBS = $(SLOW_LIBS) $(top_EXTRA_LIBS)
-typical_HANDOFF_VIEW_LIBS = $(TYPICAL_LIBS) $(top_TYPICAL_EXTRA_LIBS)
-fast_HANDOFF_VIEW_LIBS = $(FAST_LIBS) $(top_FAST_EXTRA_LIBS)
-
-$(HANDOFF)/rxeq_top_%.lib: $(top_FINAL)/views.stamp flow/handoff_view.tcl $(HANDOFF)/rxeq_top.lef scripts/handoff.py
-	$(call handoff-view,$*,$($*_HANDOFF_VIEW_LIBS),$@.new)
+# constraints take off, so the hand-off models are written again with it, from
+# the flat block as the hand-off SDC is.
+$(HANDOFF)/rxeq_top_%.lib: flow/handoff_view.tcl $(HANDOFF)/rxeq_top.lef scripts/handoff.py \
+    $(HANDOFF)/rxeq_top.v $(HANDOFF)/rxeq_lane.v $(HANDOFF)/rxeq_top.spef $(HANDOFF)/rxeq_lane.spef
+	$(call handoff-view,$*,$($*_HANDOFF_LIBS),$@.new)
 	$(PYTHON) scripts/handoff.py liberty $@.new --lef $(HANDOFF)/rxeq_top.lef
 	mv $@.new $@
 
