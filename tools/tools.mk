@@ -173,16 +173,15 @@ define trial-instance
 	@grep '^trial' $(TRIAL)/$1.$2.log
 endef
 
-# $(call handoff-view,CORNER,LIBS,LIB): the routed top's timing model at one
-# corner, in a session of its own, with the scan ports' setup timed
+# $(call handoff-view,CORNER,LIBS,LIB): the block's timing model at one
+# corner from the flat block, in a session of its own, with the scan ports'
+# setup timed
 define handoff-view
-	@echo "$1 timing model of routed rxeq_top"
+	@echo "$1 timing model of the flat rxeq_top"
 	@mkdir -p $(HANDOFF)/views
-	@env THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) LEVEL=$(top_VARIANT) DESIGN=rxeq_top \
-	    SLOW_LIBS="$2" VIEW_CORNER=$1 TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(top_EXTRA_LEFS)" \
-	    NETLIST=$(top_DIR)/1_synth.v SDC=$(top_FLOW_SDC) \
-	    INPUT=$(top_DIR)/9_final.odb SPEF=$(top_DIR)/9_final.spef \
-	    RESULT=$(HANDOFF)/views/$1 MODEL_LIB=$3 \
+	@env DESIGN=rxeq_top PARTITION=rxeq_lane VIEW_CORNER=$1 VIEW_LIBS="$2" SDC=$(top_FLOW_SDC) \
+	    TOP_NETLIST=$(HANDOFF)/rxeq_top.v PARTITION_NETLIST=$(HANDOFF)/rxeq_lane.v \
+	    TOP_SPEF=$(HANDOFF)/rxeq_top.spef PARTITION_SPEF=$(HANDOFF)/rxeq_lane.spef MODEL_LIB=$3 \
 	    $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit flow/handoff_view.tcl \
 	    > $(HANDOFF)/views/$1.log 2>&1 || { tail -30 $(HANDOFF)/views/$1.log; exit 1; }
 endef
