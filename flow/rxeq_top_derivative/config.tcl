@@ -8,8 +8,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # FLOORPLAN
 # The derivative's die is 395.28 x 238.95 um (1.654:1, 94,452 um2), within the
-# area goal. At 1.65:1 and over, the goal allows a band of at most 65.4 um, so
-# the band takes 65.07 um and the rest of the width is a strip east of u_lane3.
+# area goal. Above the 166.32 um partitions the band takes 67.23 um, and the
+# rest of the width is a strip east of u_lane3.
 # The strip holds the ring master beside the ring ports and the units of lane
 # 3 that work on the partition's north pins (plan, section Area recovery).
 set lane_abstract [lsearch -inline -glob $::env(CELL_LEFS) *rxeq_lane*.lef]
@@ -22,7 +22,7 @@ close $lef_handle
 set lane_pitch [expr {ceil(($lane_width + 8.0) / 1.728 - 1e-6) * 1.728}]
 set lane_side 5.184
 set lane_south 5.4
-set band_height 65.07
+set band_height 67.23
 set core_margin 1.08
 set east_strip 20.304
 set die_width [expr {2 * $lane_side + 3 * $lane_pitch + $lane_width + $east_strip}]
@@ -65,7 +65,7 @@ set scan_stitch_script flow/scan_stitch.tcl
 set place_density 0.70
 set lane_density 0.72
 set sizing_rounds 16
-set place_scripts {flow/rxeq_top_derivative/place_groups.tcl}
+set place_scripts {flow/rxeq_top_derivative/place_groups.tcl flow/rxeq_top_derivative/repair_price.tcl}
 
 # REPORTS
 set report_scripts {flow/rxeq_top/report_units.tcl}
