@@ -57,6 +57,7 @@ check ppm-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/ppm/
 check wbank bash tests/wbank/run.sh
 check stale bash tests/stale/run.sh
 check weight-copy bash tests/weight_copy/run.sh
+check lane-weights bash tests/lane_weights/run.sh
 check stale-pair bash tests/stale_pair/run.sh
 check dropped-count bash tests/dropped_count/run.sh
 check status-xfer bash tests/status_xfer/run.sh

@@ -17,6 +17,14 @@ sdc = ["constraints/rxeq_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxeq_lane.shift.sdc"]
+
+# The top's bench loads only trained weights, so this one drives the
+# partition's weight port with random sets and checks every word.
+[[extra_bench]]
+top = "rxeq_lane_weights_tb"
+files = ["tb/rxeq_ref_pkg.sv", "tests/lane_weights/tb_lane_weights.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[timing.port]]
 name = "lane_data*"
 input_ns = [0.0, 0.630]
