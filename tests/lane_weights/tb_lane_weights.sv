@@ -9,7 +9,7 @@ module rxeq_lane_weights_tb;
   localparam int DIGITS = 4;                // radix-4 digits of an 8-bit weight
   localparam int MIN_WORDS = 5000;
   localparam int MIN_RECORDS = 300;
-  localparam int SEARCH = 20;               // sets after the current one that a word may belong to
+  localparam int SEARCH = 2;                // later sets that a word may already use
 
   // CLOCKS AND RESETS
   real  cclk_ps = 711.111;
