@@ -64,6 +64,8 @@ check status-xfer bash tests/status_xfer/run.sh
 check set-swap bash tests/set_swap/run.sh
 check train-pause bash tests/train_pause/run.sh
 check merge-start bash tests/merge_start/run.sh
+check top-units bash tests/top_units/run.sh
+check top-units-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/top_units/run.sh
 check lost-signal bash tests/lost_signal/run.sh
 check lost-signal-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/lost_signal/run.sh
 check signal-flicker bash tests/signal_flicker/run.sh
