@@ -36,6 +36,7 @@ top=$(listed rxeq_top.sv) || exit 1
 wcopy=$(listed rxeq_wcopy.sv) || exit 1
 l2=$(listed rxeq_l2.sv) || exit 1
 wregs=$(listed rxeq_wregs.sv) || exit 1
+slot=$(listed rxeq_bp_slot.sv) || exit 1
 
 # The list takes the copy in place of the file it was made from.
 write_list() {
@@ -61,7 +62,7 @@ failed=0
 # CLEAN RTL
 # The runs are those of the sign-off configurations.
 write_list "$build/clean.f" "$top" "$top"
-for run in "weights 1" "weights 2" "window 1"; do
+for run in "weights 1" "weights 2" "window 1" "gradients 1"; do
     set -- $run
     name=clean_$1_seed$2
     cp "$build/clean.f" "$build/$name.f"
@@ -114,6 +115,11 @@ plant double_lost "$l2" \
 plant offset1_bit9 "$wregs" \
     's/^  assign offset1_source = pending\[token_slot\]\[OFFSET1_BASE +: 16\*HIDDEN\];$/  assign offset1_source = pending[token_slot][OFFSET1_BASE +: 16*HIDDEN] \& ~((16*HIDDEN)'"'"'(1) << 9);/' \
     weights 'has err|has decisions'
+
+# Survivor 8: bit 2 of the engine's layer-1 products is inverted.
+plant product_bit2 "$slot" \
+    's/^\( *layer1_product\[h\]\[t\] <= \)\(.*\);$/\1(\2) ^ 14'"'"'d4;/' \
+    gradients 'sums to'
 
 if [ $failed -ne 0 ]; then
     echo "top units: FAILED on $design"

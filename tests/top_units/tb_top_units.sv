@@ -10,6 +10,9 @@ module rxeq_top_units_tb;
   localparam int SEARCH = 2;                // later sets that a word may already use
   localparam int MIN_WORDS = 1500;          // per lane
   localparam int MIN_RECORDS = 90;          // per lane
+  localparam int ACC_W = 28;                // engine accumulate width
+  localparam int BANK_RECORDS = 64;
+  localparam int GROUPS = 4;                // groups of 16 records in a bank
 
   // CLOCKS AND RESETS
   real  cclk_ps = 711.111;
@@ -129,6 +132,16 @@ module rxeq_top_units_tb;
     force dut.wt_set = wt_set_drive;
   endtask
 
+  // The engine takes each set's weights from the update unit's stream, so the
+  // stream is forced where it leaves the training subsystem.
+  task automatic force_update_stream();
+    force dut.u_train.wt_valid = wt_valid_drive;
+    force dut.u_train.wt_addr = wt_addr_drive;
+    force dut.u_train.wt_data = wt_data_drive;
+    force dut.u_train.wt_commit = wt_commit_drive;
+    force dut.u_train.wt_set = wt_set_drive;
+  endtask
+
   // Random lane data never carries the marker, so no lane locks and the
   // deskew keeps its reset values. The load is held off all the same, so a
   // chance lock cannot move the words under the scoreboard.
@@ -136,9 +149,13 @@ module rxeq_top_units_tb;
     force dut.dsk_load = 4'b0000;
   endtask
 
-  task automatic force_capture();
+  // With the bank release held, both banks stay full once written and the
+  // engine reads no record twice.
+  task automatic force_capture(bit hold_banks);
     force dut.locked = 4'b1111;
-    force dut.bank_done = 4'b0000;
+    if (hold_banks) begin
+      force dut.bank_done = 4'b0000;
+    end
     force dut.cap_valid = cap_valid_drive;
     force dut.cap_last = cap_last_drive;
     force dut.cap_data = cap_data_drive;
@@ -148,6 +165,7 @@ module rxeq_top_units_tb;
   bit       samples_go = 1'b0;
   bit       weights_go = 1'b0;
   bit       window_go = 1'b0;
+  bit       gradients_go = 1'b0;
   bit [3:0] lane_done = '0;
   int       set_count = 24;
   int       words_total = 0;
@@ -525,9 +543,13 @@ module rxeq_top_units_tb;
     int written = 0;
     int sent = 0;
 
-    task automatic send_record(logic [143:0] window, int gap);
+    function automatic logic [255:0] random_record(logic [143:0] window);
       logic [255:0] record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       record[143:0] = window;
+      return record;
+    endfunction
+
+    task automatic send_record(logic [255:0] record, int gap);
       for (int b = 0; b < 4; b++) begin
         cap_valid_drive[n] <= 1'b1;
         cap_last_drive[n] <= b == 3;
@@ -580,7 +602,7 @@ module rxeq_top_units_tb;
           if (has_signal(window)) begin
             written++;
           end
-          send_record(window, 2);
+          send_record(random_record(window), 2);
           check_written($sformatf("position %0d value %0d", j, values[v]));
         end
       end
@@ -595,11 +617,122 @@ module rxeq_top_units_tb;
         if (has_signal(window)) begin
           written++;
         end
-        send_record(window, $urandom_range(0, 3) == 0 ? 1 : 0);
+        send_record(random_record(window), $urandom_range(0, 3) == 0 ? 1 : 0);
       end
       repeat (2) @(posedge cclk);
       check_written("the burst");
       $display("bench: lane %0d: %0d records sent, %0d written", n, sent, written);
+      records_total += sent;
+      lane_done[n] = 1'b1;
+    end
+
+    // GRADIENTS
+    // The lane commits the default set as set 0 and then random weights as
+    // set 1, and one bank of records of both sets goes through the engine. The default
+    // weights are multiples of 16 in layer 1, which hides the low product
+    // bits, so three records in four name set 1. Each group of 16 records leaves as a
+    // burst of one accumulate per parameter, and each value follows its
+    // accumulate by two cycles. Every value must equal the sum of the group's
+    // reference gradients, taken with the record's own errors.
+    longint expect_sum [GROUPS][NPARAM];
+    int     bursts = 0;
+    int     issue_param = 0;
+    int     value_param = 0;
+    int     value_due [$];
+
+    always @(negedge cclk) begin
+      if (gradients_go) begin
+        if (value_due.size() != 0 && value_due[0] == cycle) begin
+          void'(value_due.pop_front());
+          if (bursts >= GROUPS) begin
+            fail($sformatf("lane %0d: a burst beyond the %0d groups of the bank", n, GROUPS));
+          end else if (dut.u_train.acc_value[n] !== ACC_W'(expect_sum[bursts][value_param])) begin
+            fail($sformatf("lane %0d: group %0d parameter %0d sums to %0d, expected %0d", n, bursts, value_param,
+                           longint'(signed'(dut.u_train.acc_value[n])), expect_sum[bursts][value_param]));
+          end
+          if (value_param == NPARAM - 1) begin
+            value_param = 0;
+            bursts++;
+          end else begin
+            value_param++;
+          end
+        end
+        if (dut.u_train.acc_valid[n] === 1'b1) begin
+          value_due.push_back(cycle + 2);
+          if (dut.u_train.acc_param[n] !== 4'(issue_param)) begin
+            fail($sformatf("lane %0d: accumulate for parameter %0d, expected %0d", n, dut.u_train.acc_param[n],
+                           issue_param));
+          end
+          issue_param = (issue_param + 1) % NPARAM;
+        end
+      end
+    end
+
+    initial begin
+      int waited = 0;
+      wait (gradients_go);
+      weights_t set_weights [2];
+      void'($urandom(seed * 16 + 12 + n));
+      repeat (5 + 3 * n) @(posedge cclk);
+
+      // The forced stream also hides the update unit's own commit of the
+      // default set after reset, so the bench sends both sets, each as every
+      // parameter in order followed by the commit.
+      set_weights[0] = default_weights();
+      for (int p = 0; p < NPARAM; p++) begin
+        set_weights[1][8*p +: 8] = 8'($urandom_range(0, 63)) - 8'd32;
+      end
+      for (int set = 0; set < 2; set++) begin
+        for (int p = 0; p < NPARAM; p++) begin
+          wt_valid_drive[n] <= 1'b1;
+          wt_addr_drive[n] <= 4'(p);
+          wt_data_drive[n] <= set_weights[set][8*p +: 8];
+          @(posedge cclk);
+        end
+        wt_valid_drive[n] <= 1'b0;
+        wt_commit_drive[n] <= 1'b1;
+        wt_set_drive[n] <= 4'(set);
+        @(posedge cclk);
+        wt_commit_drive[n] <= 1'b0;
+        repeat (20) @(posedge cclk);
+      end
+
+      for (int r = 0; r < BANK_RECORDS; r++) begin
+        logic [143:0] window;
+        logic [99:0]  err;
+        grad_t        g;
+        int           set = r % 4 == 1 ? 0 : 1;
+        for (int j = 0; j < 24; j++) begin
+          window[6*j +: 6] = 6'($urandom);
+        end
+        if (!has_signal(window)) begin
+          window[6*$urandom_range(0, 23) +: 6] = 6'(8);
+        end
+        for (int k = 0; k < 20; k++) begin
+          err[5*k +: 5] = 5'($urandom);
+        end
+        gradient(window, err, set_weights[set], 1'b0, g);
+        for (int p = 0; p < NPARAM; p++) begin
+          expect_sum[r / 16][p] += g[p];
+        end
+        send_record(pack_record(window, err, 4'(set), 8'(r)), $urandom_range(0, 3));
+      end
+
+      while ((bursts < GROUPS || value_due.size() != 0) && waited < 4000) begin
+        @(posedge cclk);
+        waited++;
+      end
+      repeat (50) @(posedge cclk);
+      if (bursts != GROUPS) begin
+        fail($sformatf("lane %0d: %0d group bursts checked, expected %0d", n, bursts, GROUPS));
+      end
+      if (dut.u_train.stale_count[n] !== 16'd0) begin
+        fail($sformatf("lane %0d: %0d records of sets 0 and 1 were taken as stale", n, dut.u_train.stale_count[n]));
+      end
+      if (dut.dropped[n] !== 16'd0) begin
+        fail($sformatf("lane %0d: the capture writer dropped %0d records", n, dut.dropped[n]));
+      end
+      $display("bench: lane %0d: %0d records sent, %0d group bursts checked", n, sent, bursts);
       records_total += sent;
       lane_done[n] = 1'b1;
     end
@@ -636,7 +769,11 @@ module rxeq_top_units_tb;
         force_weight_ports();
         hold_deskew();
       end
-      "window": force_capture();
+      "window": force_capture(1'b1);
+      "gradients": begin
+        force_capture(1'b0);
+        force_update_stream();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -651,6 +788,7 @@ module rxeq_top_units_tb;
     weights_go = test == "weights";
     repeat (5) @(posedge cclk);
     window_go = test == "window";
+    gradients_go = test == "gradients";
     wait (lane_done == 4'b1111);
     if (test == "weights") begin
       $display("bench: %0d words and %0d records checked on four lanes, %0d cycles", words_total, records_total,
