@@ -669,9 +669,9 @@ module rxeq_top_units_tb;
     end
 
     initial begin
-      int waited = 0;
-      wait (gradients_go);
+      int       waited = 0;
       weights_t set_weights [2];
+      wait (gradients_go);
       void'($urandom(seed * 16 + 12 + n));
       repeat (5 + 3 * n) @(posedge cclk);
 
