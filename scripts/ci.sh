@@ -66,6 +66,8 @@ check train-pause bash tests/train_pause/run.sh
 check merge-start bash tests/merge_start/run.sh
 check top-units bash tests/top_units/run.sh
 check top-units-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/top_units/run.sh
+check quiet-records bash tests/quiet_records/run.sh
+check quiet-records-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/quiet_records/run.sh
 check lost-signal bash tests/lost_signal/run.sh
 check lost-signal-derivative env DESIGN=designs/rxeq_top_derivative.json bash tests/lost_signal/run.sh
 check signal-flicker bash tests/signal_flicker/run.sh
