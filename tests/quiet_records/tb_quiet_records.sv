@@ -10,6 +10,7 @@ module rxeq_quiet_records_tb;
   localparam int  REG_ALIGN_STATUS = 8'h08;
   localparam int  REG_WSET = 8'h12;
   localparam int  REG_CAP_SEQ = 8'h0B;
+  localparam real INPUT_DELAY = 150.0;      // ring inputs change clear of the clock edge
 
   // CLOCKS AND RESETS
   real  cclk_ps = 711.111;
@@ -165,12 +166,14 @@ module rxeq_quiet_records_tb;
     rx_packets.delete();
     for (int b = 0; b < 4; b++) begin
       @(posedge rgclk);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= packet[b];
+      #(INPUT_DELAY);
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[b];
     end
     @(posedge rgclk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'h00;
+    #(INPUT_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
     while (rx_packets.size() == 0 && waited < 120) begin
       @(posedge rgclk);
       waited++;
