@@ -8,8 +8,9 @@ later against the merge, alignment and training design, and reviewed the same
 way. D1 to D7 are the findings on the plan's section Derivative at 1.7 to 1,
 D8 to D12 those on its paired engines, and D13 to D20 those on its area
 recovery, each from a review with only the requirements, the interface and the
-plan. The fixes are part of *Plan of muharraq-rxeq* and *Interface of
-muharraq-rxeq*.
+plan. D21 to D27 are faults found in the built design, each shown with a
+failing test or run. The fixes are part of *Plan of muharraq-rxeq* and
+*Interface of muharraq-rxeq*.
 
 Bench runs are named by their ``test=`` argument. The status column records
 whether the covering test or run has passed, and it is updated from the runs.
@@ -480,5 +481,38 @@ whether the covering test or run has passed, and it is updated from the runs.
        the integration notes state.
      - sign-off ``routing`` and ``ir`` on T12 and O8; the floorplan check
        holds the supply pins to M7
-     - passed on the release (1.64%); the derivative drops 17.6% on VSS at
-       lane 2's weight bank, which no VSS strap crosses (listed)
+     - passed on both tops (1.78% on the release, T13; 1.80% on the
+       derivative, O9d, since the 64x64 SRAMs reach the band's M6 straps)
+   * - D25
+     - The alignment detector keeps its lock for three missed markers after a
+       loss, so a lane whose signal came and went (3.5 marker periods off,
+       2.2 on) still trained mostly on records without signal, and never
+       locked again once the signal stayed.
+     - high
+     - A record is also left out when no sample of its window reaches the
+       inner level, whatever the lock.
+     - ``tests/signal_flicker/run.sh``, both tops, every lane, with the
+       earlier gate as a planted copy; the reference model's
+       ``test_record_signal_at_inner_level``
+     - passed
+   * - D26
+     - The hand-off SDC was written from the top's constraints alone, so a
+       chip team timing the flat block lost the partition's crossing bounds,
+       the 450 ps Gray-pointer bound among them, and timed those pins as
+       ordinary paths between clocks.
+     - medium
+     - The hand-off SDC applies the partition's crossing bounds under every
+       instance, with their reasons.
+     - the SDC read back on the flat netlist of T12's build (*Second repair
+       pass* in the run records); the run that writes it stops if a bound
+       finds no pin, as a planted misspelling showed
+     - passed
+   * - D27
+     - The timing models were written over the partition's Liberty view,
+       whose ``cclk`` pin is one lumped load, so the model gave
+       ``scan_out[0]`` to ``[3]`` up to 6.6 ps less setup slack and 3.7 ps
+       more hold slack in shift than the flat block.
+     - low
+     - The models are written from the flat block.
+     - ``make check-model`` and ``make check-model-planted`` (runs H6, H7)
+     - passed

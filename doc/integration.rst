@@ -10,8 +10,8 @@ muharraq-rxeq*.
 
 Every figure and table in these notes comes from our run of ``make handoff``,
 ``make check-model``, ``make check-model-planted`` and ``make trial-instance``
-(run H4) on the routed build
-of run T12, whose die is 374.976 x 249.48 um (*Repair pass* in the run
+(run H6) on the routed build
+of run T13, whose die is 374.976 x 249.48 um (*Second repair pass* in the run
 records), unless it names another run. The tables
 marked *generated* are copies of files that ``make handoff`` writes, and
 ``make integration-doc`` copies them in again after a rebuild.
@@ -39,7 +39,8 @@ Views
        closed over the outline around the pins, M8 and above free
    * - Liberty
      - ``rxeq_top_slow.lib``, ``rxeq_top_typical.lib``, ``rxeq_top_fast.lib``
-     - timing model of the routed top with extracted parasitics, one corner a
+     - timing model of the routed block, taken flat (the top's netlist with the
+       partition's under each instance, and both SPEF files), one corner a
        session: setup and hold at every input, clock to output at every
        output, the clock-tree path of each clock, pin capacitances and limits.
        Early delays stand in a second arc group of each output, marked with
@@ -78,8 +79,8 @@ port: the budget plus the reference register's late arrival for an input's
 setup, plus its early arrival for hold, and less its early or late arrival for
 an output. That is why the files come one for each corner. The run that writes
 them times every port both ways and fails if a number gives more slack than the
-reference register. At the outputs the numbers are up to 45.9 ps (slow), 27.9
-ps (typical) and 21.8 ps (fast) more pessimistic, because a number at the
+reference register. At the outputs the numbers are up to 37.8 ps (slow), 20.3
+ps (typical) and 15.1 ps (fast) more pessimistic, because a number at the
 port cannot carry the credit for the clock path that the launching and the
 reference register share. At the inputs both forms agree. The SDC's 5% derates
 apply to the timing model as to any cell, and with them the model gives the
@@ -96,12 +97,8 @@ bounded by ``set_max_delay -ignore_clock_latency``, which the model cannot
 follow because its arcs count from the clock port, so there the model may only
 be pessimistic.
 
-The largest differences in run H4 were these. No port was timed on one side
-only. In ``shift`` at the slow and typical corners the model gives
-``scan_out[0]`` to ``[3]`` 5.2 to 6.6 ps less setup slack than the block,
-beyond the tolerance, where both have more than 4.3 ns of slack. The check
-counts that as a miss, and ``signoff/pending`` lists it (row
-``handoff_model``).
+The largest differences in run H6 were these. No port was timed on one side
+only, and no port differs by more than 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -111,21 +108,27 @@ counts that as a miss, and ``signoff/pending`` lists it (row
      - ``shift``
      - reset ports, model pessimistic by
    * - slow
-     - -2.5 ps (``lane0_data[52]`` setup)
-     - -6.6 ps (``scan_out[3]`` setup), 4 ports beyond 5 ps
-     - up to 305.6 ps
+     - -2.0 ps (``dec_data[136]`` setup)
+     - +3.8 ps (``scan_in[5]`` hold)
+     - up to 361.5 ps
    * - typical
-     - -2.7 ps (``lane0_data[52]`` setup)
-     - -5.3 ps (``scan_out[2]`` setup), 3 ports beyond 5 ps
-     - up to 198.1 ps
+     - -1.5 ps (``dec_data[46]`` setup)
+     - -4.1 ps (``scan_in[5]`` setup)
+     - up to 237.5 ps
    * - fast
-     - -2.4 ps (``lane0_data[52]`` setup)
-     - -4.2 ps (``scan_out[3]`` setup)
-     - up to 137.6 ps
+     - -1.2 ps (``dec_data[106]`` setup)
+     - -3.9 ps (``scan_in[5]`` setup)
+     - up to 167.3 ps
+
+The model is written from the flat block. Written over the partition's own
+Liberty view, where each partition pin is a single lumped load, it gave
+``scan_out[0]`` to ``[3]`` up to 6.6 ps less setup slack in ``shift`` than the
+flat block and up to 3.7 ps more hold slack, because the top's clock buffer
+that drives ``u_lane3/cclk`` alone was timed against that load.
 
 A negative difference means the model gives less slack than the block. The
 reset figures mean that a chip timed with the model sees a reset's release
-needed up to 306 ps earlier than the block needs it, which is safe.
+needed up to 362 ps earlier than the block needs it, which is safe.
 
 The timing views that the routed level writes for itself come from the
 layout's constraints, which take setup off the scan inputs so that repair sees
@@ -136,8 +139,8 @@ scan inputs' setup, and checks every model for a setup arc at each input.
 
 ``make check-model-planted`` runs the same comparison on a copy of the slow
 model with the rise and fall tables of ``lane0_data[0]``'s first setup arc
-raised by 50 ps, and expects it to miss. In run H4 it missed at that port
-alone, by 49.1 ps (block 223.5 ps, model 174.5 ps).
+raised by 50 ps, and expects it to miss. In run H6 it missed at that port
+alone, by 49.8 ps (block 264.8 ps, model 215.0 ps).
 
 Trial instance
 ~~~~~~~~~~~~~~
@@ -152,10 +155,7 @@ corner. The SDC's exceptions on inner pins of the block (eight of the top's
 own and 20 under each partition instance) are left out, because a model has
 no inner pins.
 
-In run H4 every boundary path met but one. At the slow corner in ``func``
-``dec_data[121]`` misses setup by 12.8 ps once the trial's load buffer is
-added, while the block meets the 320 ps output delay there (row
-``handoff_trial`` of ``signoff/pending``):
+In run H6 every boundary path met:
 
 .. list-table::
    :header-rows: 1
@@ -166,34 +166,36 @@ added, while the block meets the 320 ps output delay there (row
      - hold
    * - ``func``
      - slow
-     - -12.8 ps at ``dec_data[121]`` (one port below zero)
-     - +81.9 ps at ``ring_in_data[3]``
+     - +37.3 ps at ``dec_data[120]``
+     - +80.1 ps at ``ring_in_data[5]``
    * - ``func``
      - typical
-     - +105.7 ps at ``dec_data[121]``
-     - +46.3 ps at ``ring_in_data[3]``
+     - +144.8 ps at ``dec_data[120]``
+     - +50.3 ps at ``ring_in_data[5]``
    * - ``func``
      - fast
-     - +172.5 ps at ``dec_data[98]``
-     - +26.3 ps at ``ring_in_data[4]``
+     - +203.4 ps at ``dec_data[64]``
+     - +32.6 ps at ``ring_in_data[5]``
    * - ``shift``
      - slow
-     - +3894.7 ps at ``scan_out[4]``
-     - +81.9 ps at ``ring_in_data[3]``
+     - +3877.8 ps at ``scan_out[4]``
+     - +80.1 ps at ``ring_in_data[5]``
    * - ``shift``
      - typical
-     - +4236.5 ps at ``scan_out[4]``
-     - +46.3 ps at ``ring_in_data[3]``
+     - +4232.7 ps at ``scan_out[4]``
+     - +50.3 ps at ``ring_in_data[5]``
    * - ``shift``
      - fast
-     - +4423.4 ps at ``scan_out[4]``
-     - +26.3 ps at ``ring_in_data[4]``
+     - +4426.8 ps at ``scan_out[4]``
+     - +32.6 ps at ``ring_in_data[5]``
 
-The decisions are the tight interface. The block's own output timing leaves
-the budget with little room at the slow corner, and the trial's load buffer
-takes all of it at one port, so the chip should
-register ``dec_data`` and ``dec_valid`` close to the north edge. The trial
-places the chip's pins straight out from the block's, on the same layer.
+The decisions are the tight interface. The trial's load buffer and its
+40 um of wire take about 45 ps of the 320 ps output delay, so the layout
+times ``dec_data`` and ``dec_valid`` with 50 ps more than the block's
+constraints give, and the block leaves that room at the slow corner. The
+chip should still register ``dec_data`` and ``dec_valid`` close to the north
+edge. The trial places the chip's pins straight out from the block's, on the
+same layer.
 
 Outline and pins
 ----------------
@@ -222,8 +224,8 @@ each rail every 10.8 um, running east to west, VSS from y = 2.7 um and VDD
 5.4 um above, with each rail fed only at the crossings of those straps with
 its own M7 pins. A sparser M8 pitch raises the drop inside the block (with one
 strap of each rail every 21.6 um an early estimate reached 2.0% on VDD), and
-the chip's own drop down to the M8 straps adds to it. With that feed the static drop of this build is 1.64% at the top
-and 0.67% inside a partition (runs T12 and L12).
+the chip's own drop down to the M8 straps adds to it. With that feed the static drop of this build is 1.78% at the top
+and 0.85% inside a partition (runs T13 and L13).
 
 Clocks
 ------
@@ -378,7 +380,7 @@ What is frozen
      - 374.976 x 249.480 um (1.50:1); a 1.7:1 outline did not route
        (*Plan of muharraq-rxeq*, section Outline and utilization)
    * - timing model, insertion and the budgets as numbers
-     - from run T12; open until the top signs off as a whole
+     - from run T13; open until the top signs off as a whole
 
 Derivative at 1.7:1
 -------------------
@@ -387,8 +389,8 @@ Derivative at 1.7:1
 into ``build/derivative/handoff``. Its ports, registers, clocks, modes and
 budgets are those above, and the partitions are the release's. The figures
 in this section come from our run of ``make DERIVATIVE=1 handoff
-check-model check-model-planted trial-instance`` (run H5) on the routed build
-of run O8, and ``make DERIVATIVE=1 integration-doc`` copies its tables into
+check-model check-model-planted trial-instance`` (run H7) on the routed build
+of run O9d, and ``make DERIVATIVE=1 integration-doc`` copies its tables into
 ``integration_derivative_pins.rst``, ``integration_derivative_clocks.rst``,
 ``integration_derivative_chains.rst`` and ``integration_derivative_budgets.rst``.
 
@@ -396,7 +398,7 @@ of run O8, and ``make DERIVATIVE=1 integration-doc`` copies its tables into
    :header-rows: 1
 
    * - item
-     - derivative (run O8)
+     - derivative (run O9d)
    * - die
      - 395.28 x 238.95 um, 1.654:1, 94,452 um2
    * - partitions
@@ -409,7 +411,7 @@ of run O8, and ``make DERIVATIVE=1 integration-doc`` copies its tables into
      - ``VDD`` and ``VSS`` on M7 straps, fed where the chip's M8 straps cross
        them, as in the release
    * - ``cclk`` insertion, slow corner
-     - 349.4 to 439.3 ps over 49,476 leaves
+     - 404.0 to 523.8 ps over 49,504 leaves
 
 .. include:: integration_derivative_pins.rst
 
@@ -421,18 +423,10 @@ derivative's own mean clock arrival, are these:
 .. include:: integration_derivative_budgets.rst
 
 The timing model matched the flat block at every port in both modes at the
-three corners, within 4.4 ps (largest at ``scan_out[3]`` in shift at the slow
-corner), and the planted model missed at ``lane0_data[0]`` by 49.1 ps, as it
-must.
-
-The trial instance met every boundary path but one group. At the slow corner
-in ``func`` 21 of lane 3's decision outputs miss by up to 34.2 ps
-(``dec_data[124]``) once the trial's ``BUFx4_ASAP7_75t_R`` load is added to the
-block's clock-to-output, while the block itself meets the 320 ps output delay
-at those ports. Lane 3's head-word register stands in the east strip with the
-lane's merge FIFO, about 60 um from its pins. Until it is
-moved beside them, the chip must take lane 3's decisions into a register at
-the north edge with no buffer ahead of it.
+three corners, within 2.3 ps (largest at ``dec_data[109]`` in ``func`` and at
+``scan_out[1]`` in ``shift``, both at the slow corner), and the planted model
+missed at ``lane0_data[0]`` by 49.8 ps, as it must. The trial instance met
+every boundary path:
 
 .. list-table::
    :header-rows: 1
@@ -443,25 +437,25 @@ the north edge with no buffer ahead of it.
      - hold
    * - ``func``
      - slow
-     - -34.2 ps at ``dec_data[124]`` (21 ports below zero)
-     - +102.1 ps at ``ring_in_valid``
+     - +18.4 ps at ``dec_data[26]``
+     - +80.1 ps at ``ring_in_data[0]``
    * - ``func``
      - typical
-     - +68.6 ps at ``dec_data[133]``
-     - +55.5 ps at ``ring_in_valid``
+     - +120.6 ps at ``dec_data[130]``
+     - +47.2 ps at ``ring_in_data[0]``
    * - ``func``
      - fast
-     - +126.3 ps at ``dec_data[133]``
-     - +31.4 ps at ``ring_in_valid``
+     - +174.5 ps at ``dec_data[130]``
+     - +28.5 ps at ``ring_in_data[0]``
    * - ``shift``
      - slow
-     - +3837.3 ps at ``scan_out[4]``
-     - +102.1 ps at ``ring_in_valid``
+     - +3489.6 ps at ``scan_out[5]``
+     - +80.1 ps at ``ring_in_data[0]``
    * - ``shift``
      - typical
-     - +4181.4 ps at ``scan_out[4]``
-     - +50.9 ps at ``scan_in[0]``
+     - +3968.1 ps at ``scan_out[5]``
+     - +47.2 ps at ``ring_in_data[0]``
    * - ``shift``
      - fast
-     - +4378.8 ps at ``scan_out[4]``
-     - +19.8 ps at ``scan_in[0]``
+     - +4239.3 ps at ``scan_out[5]``
+     - +28.5 ps at ``ring_in_data[0]``

@@ -424,10 +424,13 @@ supply pins to the chip. The top uses nothing above M7, as the requirements
 ask. Each SRAM's M4 supply pins are joined to the M5 straps over the macro.
 
 The 64x64 macros draw their current at their centres over 234 um2, the densest
-load in the band. Each gets M5 straps on every M4 bar (1.08 um pitch) and M6
-straps at the same pitch, so that its current spreads to every M7 strap that
-crosses it. The first routed top, with band straps alone over these macros,
-dropped 4.96% there (*Second routed pass* in the run records). Each lane's
+load in the band. Each gets M5 straps on every M4 bar (1.08 um pitch), and the
+band's M6 straps run on over the macro and join them, so that its current
+reaches the nearest M7 strap of each rail wherever the macro stands between
+the M7 pairs. A macro is 8.36 um wide and the pairs stand 10.8 um apart, so
+M6 straps of the macro's own that end at its edges can miss a rail. The
+static drop at the weight banks is 1.78% in the release and 1.80% in the
+derivative (*Second repair pass* in the run records). Each lane's
 macro group also moves until its weight bank's centre lies under one of the
 chip's M9 straps, which run north to south every 43.2 um from x = 16.2 um and
 feed the chip's M8 straps, where it still fits beside the other groups. Lanes 0 to 2
@@ -453,8 +456,9 @@ pin edges and layer plan. It was first tried on 397.440 x 235.440 um (1.69 to
 22.464 um wide east of the partition row. The sections below show why that
 band cannot hold the top. The derivative then stood on 414.720 x 243.540 um
 (1.70 to 1, 101,001 um2, run O6), and after the recovery of section Area
-recovery it stands on 395.280 x 238.950 um (1.654 to 1, 94,452 um2, run O7e),
-with a band of 65.07 um and an east strip of 25.488 um.
+recovery it stands on 395.280 x 238.950 um (1.654 to 1, 94,452 um2, run O9d),
+with a band of 67.23 um above the 166.320 um partitions and an east strip of
+25.488 um.
 ``make DERIVATIVE=1`` builds it from its own design description, layout
 settings and sign-off configuration in a build folder of its own, and the
 release stays the default.
@@ -799,8 +803,8 @@ master and lane 3.
    * - die
      - 395.280 x 238.950 um, 1.654 to 1, 94,452 um2
    * - band, including the 1.08 um margin
-     - 65.07 um (237 rows of cells), the tallest that 1.65 to 1 allows within
-       the goal
+     - 67.23 um (245 rows of cells), the tallest that 1.65 to 1 allows within
+       the goal over the 166.320 um partitions
    * - east strip, from ``u_lane3`` to the die edge
      - 25.488 um
    * - band rows, as the floorplan check counts them
@@ -1243,50 +1247,50 @@ multiplexers), which came after that count.
 
    * - item
      - estimate
-     - at RTL freeze (run L6)
+     - as built (run L13)
    * - cells
      - 75,000
-     - 56,373 at synthesis
+     - 55,143 at synthesis
    * - cell area
      - 11,250 um2
-     - 9,773 um2 placed, with scan flops and port buffers
+     - 9,633 um2 placed, with scan flops and port buffers
    * - tap cells
      - 115 um2 (about 3,900)
-     - 72 um2 (2,468)
+     - 71 um2
    * - core area at 72%
      - 15,790 um2
-     - 13,723 um2, placed at 71.7%
+     - 13,545 um2, placed at 71.6%
    * - core
      - 88.8 x 177.7 um at 2 to 1
-     - 82.512 x 166.320 um
+     - 82.512 x 164.160 um
    * - outline
      -
-     - 84.672 x 168.480 um, 14,265.5 um2
+     - 84.672 x 166.320 um, 14,082.6 um2
 
 .. list-table:: Top
    :header-rows: 1
 
    * - item
      - estimate
-     - at RTL freeze (run T7)
+     - as built (run T13)
    * - cells
      - 50,000
-     - 70,214 at synthesis
+     - 75,546 at synthesis
    * - cell area
      - 7,500 um2
-     - 12,899 um2 placed
+     - 13,370 um2 placed
    * - tap cells
      - 117 um2 (about 4,000)
-     - 115 um2
+     - 118 um2
    * - SRAMs (8 of 702.2 um2, 4 of 234.1 um2)
      - 6,554 um2
      - 6,554 um2
    * - core area at 66% (band and south strip)
      - 21,470 um2
-     - 29,393 um2, placed at 66.6%
+     - 30,198 um2, placed at 66.4%
    * - band height, including the 1.08 um margin
      - 50.4 um
-     - 75.6 um
+     - 77.76 um
    * - die
      - about 400 x 241 um
      - 374.976 x 249.480 um, 93,549.0 um2
@@ -1295,10 +1299,10 @@ The die follows from the partition outline and the band. Its width is the four
 partitions on a pitch of 93.312 um (54 times 1.728 um, the partition's
 84.672 um plus an 8.640 um channel) plus a 5.184 um strip on each side:
 2 x 5.184 + 3 x 93.312 + 84.672 = 374.976 um. Its height is the 5.400 um
-south strip, the partition's 168.480 um and the 75.6 um band: 249.480 um.
-374.976 x 249.480 um = 93,549.0 um2. The band was sized for 66% from the
-top's first synthesis and holds the routed top at 70.5% once the clock tree
-and hold repair are in. The aspect ratio is 1.50 to 1, against the architecture's
+south strip, the partition's 166.320 um and the 77.76 um band: 249.480 um.
+374.976 x 249.480 um = 93,549.0 um2. The partition's height is the one that
+places its netlist at 72%, and the band takes the rest of the die's height,
+which places the top at 66%. The aspect ratio is 1.50 to 1, against the architecture's
 1.7 to 1, because the top synthesizes to more than twice the cells first
 estimated.
 

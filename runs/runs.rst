@@ -426,6 +426,67 @@ the record names sign-off). Hold is the worst over both corners.
      - 74,297
      - not measured
      - :doc:`repair_pass`
+   * - L13
+     - ``rxeq_lane``
+     - routed, full sign-off; first run ``SIGNOFF FAIL`` on mutants (23 of
+       30), repeated with the weight bench, ``SIGNOFF PASS``, 27 passed
+     - +29.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 55,143
+     - 71.64%
+     - :doc:`second_repair_pass`
+   * - T13
+     - ``rxeq_top``
+     - routed, full sign-off with ``--record``, ``SIGNOFF FAIL`` (mutants 22
+       of 30; levels read the partition's run while it was repeated), size
+       open; repeated as T13b
+     - +36.8 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 75,546
+     - 66.37%
+     - :doc:`second_repair_pass`
+   * - O9
+     - ``rxeq_top``, 1.654:1 die made 236.79 um tall
+     - routed; engine paths short
+     - -18.9 (flow)
+     - -408
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 74,848
+     - 67.16%
+     - :doc:`second_repair_pass`
+   * - O9a to O9c
+     - ``rxeq_top``, 1.654:1
+     - routed; band 67.23 um (O9b), with synthesis aimed at 90% (O9a), with
+       repairs at a higher area price (O9c); not kept
+     - -26.0, -22.2, -8.0 (flow)
+     - -1,841, -537, -48
+     - +10.2, +10.0, +10.0 (flow)
+     - 0
+     - 0
+     - 74,253, 74,848, 74,848
+     - 65.18%, 65.34%, 65.34%
+     - :doc:`second_repair_pass`
+   * - O9d
+     - ``rxeq_top``, 1.654:1
+     - routed; repairs at high effort and the higher price; full sign-off
+       with ``--record``, ``SIGNOFF FAIL``, 27 passed (mutants 20 of 30,
+       listed after it), size open
+     - +8.2 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 74,848
+     - 65.34%
+     - :doc:`second_repair_pass`
 
 Cell counts are those of synthesis, before taps, port buffers and repair. Utilization counts standard cells
 and taps (and at the top the SRAMs) over the core, or over the band for the
