@@ -451,6 +451,17 @@ the record names sign-off). Hold is the worst over both corners.
      - 75,546
      - 66.37%
      - :doc:`second_repair_pass`
+   * - T13b
+     - ``rxeq_top``
+     - routed, full sign-off with ``--record``, ``SIGNOFF OPEN``, 27 passed (size and mutants, 23 of 30, open and listed)
+     - +36.8 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 75,546
+     - 66.37%
+     - :doc:`second_repair_pass`
    * - O9
      - ``rxeq_top``, 1.654:1 die made 236.79 um tall
      - routed; engine paths short
@@ -564,3 +575,9 @@ CI trials
        compiled, by a kill of processes that named the derivative, meant for
        a sign-off run; run alone on the same clone afterwards it passed (4 of
        4)
+   * - ``d3d22c4``
+     - 1 h 31 min
+     - 47 passed, 0 failed
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the release
+       top's sign-off run T13b; the top's mutant check ran in full (1,664 s,
+       23 of 30, open as listed) and the top's layout checks finished last
